@@ -1,0 +1,28 @@
+# ci: sign-off of function, the flow through global placement, the early sign-off and the floorplan check
+
+CI_OUT := $(BUILD)/ci
+CI_STEPS := tools lock-bench flow-place early floorplan
+
+.PHONY: ci ci-tools ci-lock-bench ci-early ci-floorplan
+
+ci:
+	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci step $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed+1)); echo "== ci step $$step: pass"; \
+	  else failed=$$((failed+1)); echo "== ci step $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-tools:
+	scripts/install_tools.sh
+
+ci-lock-bench:
+	signoff run signoff/$(NAME).toml --only $(CI_CHECKS) --out $(CI_OUT)/signoff_function
+
+ci-early: ci-flow-place-done
+	signoff run signoff/$(NAME).toml --early $(PLACED_ODB) --out $(CI_OUT)/signoff_early
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan
