@@ -8,6 +8,7 @@
     "rtl/regfile_32x46.sv",
     "rtl/regfile_64x64.sv",
     "rtl/regfile_128x64.sv",
+    "rtl/regfile_64x64_masked.sv",
     "rtl/rx_ingress.sv",
     "rtl/hdr_decode.sv",
     "rtl/slot_map.sv",
@@ -30,13 +31,17 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "doris_ido_tb",
-    "files": ["tb/doris_ido_tb.sv"],
+    "files": ["tb/ido_tb_pkg.sv", "tb/ido_scoreboard.sv", "tb/ido_fabric.sv", "tb/ido_apb_master.sv",
+              "tb/ido_port_checks.sv", "tb/doris_ido_tb.sv"],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": ["tests/cases/ido_cases.hex"],
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=ordering", "+test=stalls +seed=3", "+test=offset", "+test=errors",
+                 "+test=registers", "+test=resets", "+test=crossing", "+test=random +seed=1",
+                 "+test=random +seed=2"]
   },
+
   "spec": "doc/plan.rst",
   "model": "model/ido_model.py",
   "macros": ["fakeram_256x128", "fakeregfile_32x46", "fakeregfile_64x64", "fakeregfile_128x64"],
