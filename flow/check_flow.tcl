@@ -28,8 +28,8 @@ foreach sdc $::env(CHECK_SDC) {
   }
 }
 
-# OpenSTA passes no edge through a clock gate whose test enable is held, so the shift
-# constraints are only read here: sign-off times the gated registers in that mode.
+# OpenSTA passes no edge through a clock gate whose test enable is held, so in shift mode the
+# constraints are only read here and sign-off times the gated registers
 if {$::env(CHECK_MODE) eq "shift"} {
   if {[llength $failures]} {
     exit 1

@@ -22,9 +22,9 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
-# The stock adder map (FAx1, HAxp5) and yosys's own abc pass are slow at this period, so both
+# the stock adder map (FAx1, HAxp5) and yosys's own abc pass are slow at this period, so both
 # are dropped and the speed script maps alone. ABC_AREA = 1 is faster still but leaves about
-# 36% SLVT cells, above the limit of 35%.
+# 36% SLVT cells, above the limit of 35%
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0

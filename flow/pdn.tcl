@@ -21,8 +21,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Vias above M6 take an explicit cut pitch: pdngen's default arrays break the V6 and V7
-# spacing (45 and 46 nm) and the rules of the wide M8 and M9 straps.
+# vias above M6 take an explicit cut pitch, as pdngen's default arrays break the V6 and V7
+# spacing (45 and 46 nm) and the rules of the wide M8 and M9 straps
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -42,8 +42,8 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# The platform gives M8 and M9 no resistance, which stops the grid analysis (PSM-0021): these
-# are the extraction rules' sheet resistances.
+# the platform gives M8 and M9 no resistance, which stops the grid analysis (PSM-0021), so
+# they take the extraction rules' sheet resistances
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 

@@ -5,7 +5,8 @@ FLOW_THREADS := 8
 PLACED_ODB := $(FLOW_OUT)/chains.odb
 CHECK_ODB ?= $(PLACED_ODB)
 
-# DFFHQx4 has no scan twin; the platform's own list is repeated because make's command line replaces it
+# DFFHQx4 has no scan twin, and the platform's own list is repeated because make's command line
+# replaces it
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS_RESULTS := $(FLOW_OUT)/orfs/results/asap7/$(NAME)/base
@@ -58,7 +59,7 @@ $(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.key
 # outline from the synthesized area, until flow/outline.tcl fixes it
 $(FLOW_OUT)/outline.tcl: $(FLOW_OUT)/synth.v scripts/outline.py flow/settings.tcl
 	python3 scripts/outline.py flow/settings.tcl $< $(KIT_LEFS) > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	cmp -s $@.new $@ && { rm $@.new; touch $@; } || mv $@.new $@
 
 # floorplan: outline, macros, pins, taps
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -120,7 +121,7 @@ $(FLOW_OUT)/placed.odb: $(FLOW_OUT)/placed.key
 
 flow-place: place
 
-# CI: synthesis through global placement and the chains, held to its constraints and grid
+# ci: synthesis through global placement and the chains, held to its constraints and grid
 ci-flow: ci-flow-place
 ci-flow-place: $(PLACED_ODB)
 	$(call run_stage,check_flow,CHECK_ODB=$(abspath $(PLACED_ODB)) CHECK_MODE=func CHECK_SDC="$(CONSTRAINTS)" \

@@ -77,7 +77,7 @@ def main():
             scan.findITerm(pin).connect(inst.findITerm(pin).getNet())
         scan.findITerm("SE").connect(scan_enable)
 
-        # SDFH has only QN: a Q flip-flop gets an inverter after it to keep its output's sense
+        # SDFH has only QN, so a Q flip-flop gets an inverter after it to keep its output's sense
         if kind == "DFFHQN":
             scan.findITerm("QN").connect(inst.findITerm("QN").getNet())
         else:

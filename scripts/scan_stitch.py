@@ -40,7 +40,7 @@ def location(inst):
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
-# U-shaped order in a stripe: north along its west half, back south along its east half
+# a U-shaped order in each stripe, north along its west half and back south along its east half
 def stripe_order(flops):
     flops = sorted(flops, key=lambda inst: (location(inst)[0], inst.getName()))
     half = len(flops) // 2

@@ -36,3 +36,28 @@ hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; in the RTL the scan outputs are tied low"
+
+# ports that the specification gives no budget: the scan ports while functional, the clocks,
+# resets and scan controls, and every port while shifting. The SDC drives and loads them as
+# the rest, and gives the idle scan ports half the period of their chain's clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
