@@ -10,6 +10,7 @@ RUMUR_FLAGS := --colour off --pack-state off --deadlock-detection stuck
 
 model-tools:
 	@command -v rumur >/dev/null 2>&1 || apt-get install -y rumur || { apt-get update && apt-get install -y rumur; }
+	@command -v gcc >/dev/null 2>&1 || apt-get install -y gcc libc6-dev
 	@mkdir -p $(MODEL_DIR)
 
 # $(1) model source, $(2) output name, $(3) verifier threads
@@ -30,8 +31,9 @@ model: model-tools
 	$(call model-pass,messages)
 	$(call model-pass,pipeline)
 
-# each variant turns one design switch off and must end on its own error;
-# table assertions are turned off so that the trace reaches the fabric
+# each variant turns one design switch off and must stop on its own error
+# table assertions are off so that the trace ends at the fabric, and one
+# thread keeps the search breadth-first, so the trace is a shortest one
 # $(1) model, $(2) switch, $(3) expected error
 define model-fault
 	sed -e 's/^  $(2) : true;/  $(2) : false;/' -e 's/^  TABLE_CHECKS : true;/  TABLE_CHECKS : false;/' model/$(1).m > $(MODEL_DIR)/$(1)-$(2).m
@@ -48,5 +50,6 @@ model-faults: model-tools
 	$(call model-fault,pipeline,RETIRE_CLEAR,IDO-clear write visible before an older write)
 	$(call model-fault,pipeline,MIXED_PASID,write visible before an older write of its requester)
 	$(call model-fault,pipeline,AHEAD_ANY,same-stream writes visible out of allocation order)
+	$(call model-fault,pipeline,RETIRE_MASK,response matches no issued write)
 	$(call model-fault,messages,RETIRE_CLEAR,IDO-clear write visible before an older write)
 	$(call model-fault,messages,MIXED_PASID,write visible before an older write of its requester)

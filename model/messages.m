@@ -1,17 +1,14 @@
--- Messages between the PCIe controller, the block and the fabric.  The block
--- is reduced to its ordering contract: a write may issue once no older
--- write of its slot is unissued and, for a strict or mixed-PASID write, no
--- older write of another slot is unretired.  The slot of a new stream is a
--- free choice, so every hash and alias outcome is covered.
+-- Controller, block and fabric exchanging TLPs, credit returns, AW, W and
+-- B.  The block is reduced to its ordering contract, and the slot of a new
+-- stream is a free choice, which covers every hash and alias outcome.
 --
 -- Sizes: three tracker entries, two data-credit units per entry standing
--- for the block's 16 (a write takes one or two units and sends one W beat
--- per unit), two AXI IDs and three streams.  Streams 0 and 1 share
--- requester 0, stream 1 with a PASID; stream 2 is requester 1.
+-- for the block's 16 (a write takes one or two units and one W beat per
+-- unit), two AXI IDs and three streams.  Streams 0 and 1 are requester 0
+-- without and with a PASID, stream 2 is requester 1.
 --
--- Left out: reset (with the initial return of every credit), error
--- responses, CTRL.force_ido, and the pacing of returns beyond one header
--- credit and one write's data credits per message.
+-- Left out: reset itself (the run starts at the initial credit return),
+-- error responses and CTRL.force_ido.
 
 const
   ENTRIES : 3;
@@ -20,8 +17,8 @@ const
   STREAMS : 3;
 
   -- design switches, each true in the design
-  RETIRE_CLEAR : true;
-  MIXED_PASID : true;
+  RETIRE_CLEAR : true;    -- other-slot bits clear at retirement
+  MIXED_PASID : true;     -- mixed-PASID bits
 
 type
   entry_t : scalarset(ENTRIES);
@@ -34,8 +31,7 @@ type
   stream_t : 0..STREAMS - 1;
   requester_t : 0..1;
 
-  -- a posted TLP; a consumed one (unsupported, malformed or poisoned) only
-  -- holds its credits
+  -- a consumed TLP (unsupported, malformed or poisoned) only holds credits
   tlp_r : record
     stream : stream_t;
     ido : boolean;

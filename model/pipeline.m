@@ -1,14 +1,12 @@
--- Allocation, issue, retirement and cancel pipelines of the tracker and slot
--- map, one rule firing per clock edge.  Three entries, two sets of two ways
--- and three streams: streams 0 and 1 share requester 0 (stream 1 with a
--- PASID), stream 2 is requester 1.  All three hash to set 0, or with the
--- second hash map stream 2 goes to set 1.
+-- Tracker and slot map, one rule firing per clock edge, at three entries,
+-- two sets of two ways and three streams.  Streams 0 and 1 are requester 0
+-- without and with a PASID, stream 2 is requester 1.  All three hash to
+-- set 0, or under the second hash map stream 2 goes to set 1.
 --
 -- Left out: payload homes and bank steering (a write is ready once its last
--- beat is written), the header RAM, the stream-state RAMs, the error
--- response's borrowed issue cycle (covered by the issue stall), the credit
--- return pacing of data credits, and reset.  The stages from the pick to
--- the AXI ports are one in-order queue whose delay the fabric chooses.
+-- beat is written), the header and stream-state RAMs, credits, error
+-- responses and reset.  The stages from the pick to the AXI ports are one
+-- in-order queue whose delay the fabric chooses.
 
 const
   ENTRIES : 3;
@@ -16,11 +14,12 @@ const
   STREAMS : 3;
 
   -- design switches, each true in the design
-  TAG_BYPASS : true;
-  ALIAS_FLAGS : true;
-  RETIRE_CLEAR : true;
-  MIXED_PASID : true;
-  AHEAD_ANY : true;
+  TAG_BYPASS : true;      -- claim one cycle ahead into the tag compare
+  ALIAS_FLAGS : true;     -- alias flags stop claims in the set
+  RETIRE_CLEAR : true;    -- other-slot bits clear at retirement
+  MIXED_PASID : true;     -- mixed-PASID bits
+  AHEAD_ANY : true;       -- every allocation one cycle ahead into slot busy and flags
+  RETIRE_MASK : true;     -- rows written at a retirement leave its column out
 
   -- table assertions; the fault runs turn them off to reach the order check
   TABLE_CHECKS : true;
@@ -177,6 +176,11 @@ begin
   return exists e : entry_t do live(e) & entries[e].slot = slot end;
 end;
 
+function issuedIn(e : entry_t; slot : slot_t) : boolean;
+begin
+  return entries[e].phase = ISSUED & entries[e].slot = slot;
+end;
+
 function ready(e : entry_t) : boolean;
 begin
   return entries[e].phase = ALLOCATED
@@ -263,13 +267,13 @@ begin
   if capture.valid then
     bid := entries[capture.entry].slot;
     for e : entry_t do
-      if entries[e].phase = ISSUED & entries[e].slot = bid then
-        if !retiring then
-          retiring := true;
-          retired := e;
-        elsif older[retired][e] then
-          retired := e;
+      if issuedIn(e, bid)
+         & forall j : entry_t do !(issuedIn(j, bid) & older[e][j]) end then
+        if retiring then
+          error "age matrix gives two oldest writes";
         end;
+        retiring := true;
+        retired := e;
       end;
     end;
     if !retiring then
@@ -309,13 +313,12 @@ begin
   picking := false;
   if !stall then
     for e : entry_t do
-      if ready(e) then
-        if !picking then
-          picking := true;
-          picked := e;
-        elsif older[picked][e] then
-          picked := e;
+      if ready(e) & forall j : entry_t do !(ready(j) & older[e][j]) end then
+        if picking then
+          error "age matrix gives two oldest writes";
         end;
+        picking := true;
+        picked := e;
       end;
     end;
   end;
@@ -397,7 +400,7 @@ begin
     -- dependency and age rows, less every column cleared in this cycle
     for j : entry_t do
       if live(j) & j != lookup.entry
-         & !(retiring & j = retired) then
+         & !(RETIRE_MASK & retiring & j = retired) then
         age[j] := true;
         if entries[j].slot = slot then
           row[j] := entries[j].phase = ALLOCATED & !(picking & j = picked);
@@ -409,7 +412,8 @@ begin
     end;
   end;
 
-  -- hash and tag read
+  -- hash and tag read; slot busy and alias flags are sampled here too, so
+  -- the compare must add whatever the header one cycle ahead did
   nextLookup.valid := ingress.valid;
   if ingress.valid then
     lookupSet := setOf(ingress.stream);
@@ -716,6 +720,16 @@ invariant "a tagged stream has its writes in the tag's slot"
     end
   end;
 
+invariant "a slot serves one stream unless flagged"
+  TABLE_CHECKS ->
+  forall a : entry_t do
+    forall b : entry_t do
+      (live(a) & live(b) & entries[a].slot = entries[b].slot
+       & entries[a].stream != entries[b].stream)
+        -> aliasFlag[entries[a].slot]
+    end
+  end;
+
 invariant "allocated writes of one stream share one slot"
   TABLE_CHECKS ->
   forall a : entry_t do
@@ -728,6 +742,7 @@ invariant "allocated writes of one stream share one slot"
 -- tables
 
 invariant "age matrix follows arrival"
+  TABLE_CHECKS ->
   forall a : entry_t do
     forall b : entry_t do
       (live(a) & live(b)) -> (older[a][b] = (entries[b].rank < entries[a].rank))
@@ -748,6 +763,7 @@ invariant "the dependency matrix holds the ordering rule"
   end;
 
 invariant "dependencies point only at older allocated writes"
+  TABLE_CHECKS ->
   forall a : entry_t do
     forall b : entry_t do
       depends[a][b] -> (live(a) & live(b) & older[a][b])
@@ -782,14 +798,15 @@ cover "a header hits the claim one cycle ahead"
 cover "a write waits on an issued write of another slot"
   exists a : entry_t do
     exists b : entry_t do
-      depends[a][b] & entries[b].phase = ISSUED
+      depends[a][b] & live(a) & entries[b].phase = ISSUED
     end
   end;
 
 cover "a mixed-PASID IDO write waits"
   exists a : entry_t do
     exists b : entry_t do
-      depends[a][b] & entries[a].ido & entries[a].slot != entries[b].slot
+      depends[a][b] & live(a) & live(b)
+      & entries[a].ido & entries[a].slot != entries[b].slot
     end
   end;
 
