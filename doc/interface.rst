@@ -114,7 +114,8 @@ Outcome of a TLP
 ~~~~~~~~~~~~~~~~
 
 Each TLP has exactly one outcome, taken in the order of this table. The data credits that a
-TLP holds are ceil(Length / 4), with a Length of 0 counted as 1024 DW.
+TLP holds are ceil(Length / 4), with a Length of 0 counted as 1024 DW. A TLP that finds too few
+credits of either kind takes none of them, so the block's count is unchanged by it.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +156,8 @@ the initial credits over ``TRACKER_ENTRIES`` cycles, one header credit and 16 da
 each. The first initial credit is driven in the cycle that follows the 18th rising edge of
 ``clk`` after ``rst_n`` rises (two edges of reset synchronization and 16 of delay). The
 controller's credit state must leave reset no later than 16 cycles after ``rst_n`` rises.
-Credits of retired writes and consumed TLPs share the outputs, at most one header credit
+The ``rx_*`` inputs are ignored until the internal reset is released, two edges after
+``rst_n`` rises. Credits of retired writes and consumed TLPs share the outputs, at most one header credit
 and 16 data credits in a cycle, in the order in which they became due. No credit is returned
 while ``rst_n`` is low.
 
@@ -260,7 +262,7 @@ Responses
 
 A write response retires the oldest issued write of slot ``axi_bid`` that has no response yet.
 It returns that write's header credit and data credits. A response that matches no issued write
-is dropped and counted in CNT_UNEXPECTED_RESPONSE. An error response also sets the slot's bit in
+is dropped and counted in CNT_UNEXPECTED_RESPONSE alone, whatever its bresp. An error response also sets the slot's bit in
 SLOT_ERR and counts in CNT_ERROR_RESPONSE; if the slot's SLOT_ERR bit was clear, the retirement
 row records the write's sequence number and address.
 
@@ -284,7 +286,8 @@ APB4 port
 and W1C registers. All registers live in the core domain. Each access crosses to ``clk`` as a
 toggle request and back as a toggle acknowledge, so ``apb_pready`` rises some pclk cycles into
 the access phase (the plan gives the count). An access to an address not in the table ends
-with ``apb_pslverr`` high, reads 0 and changes nothing.
+with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register ends
+without an error and changes nothing, and reserved bits read 0.
 
 Registers
 ~~~~~~~~~
@@ -320,7 +323,7 @@ Registers
    * - 0x014
      - CNT_MALFORMED
      - RO, a write clears
-     - [15:0] count, saturating
+     - [15:0] count, saturating at 65535; any write clears it, whatever ``apb_pstrb``
    * - 0x018
      - CNT_UNSUPPORTED
      - as above
@@ -374,7 +377,8 @@ Registers
      - RO
      - retirement row of the selected slot, bits 31:0 and 63:32
 
-A 12-bit sequence number counts the writes allocated in all slots and wraps at 4096.
+A 12-bit sequence number counts the writes allocated in all slots and wraps at 4096. It is 0
+after a core reset, and a write that is later cancelled as malformed has used its number.
 
 .. list-table:: Allocation row
    :header-rows: 1
@@ -412,7 +416,9 @@ A 12-bit sequence number counts the writes allocated in all slots and wraps at 4
    * - 63:32
      - that write's awaddr[37:6]
 
-The rows are written only when the slot is used. After a reset they keep their old contents,
+The error fields of a retirement row keep the first error until software clears the slot's
+SLOT_ERR bit; the next error response after that records again. The rows are written only when
+the slot is used. After a reset they keep their old contents,
 so a row is meaningful only once its slot has allocated, or retired, a write since the reset.
 SLOT_IDLE comes from the tracker's flip-flops and is right at all times, so software that waits
 for a slot to drain polls SLOT_IDLE, not the rows.

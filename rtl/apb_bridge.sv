@@ -39,7 +39,7 @@ module apb_bridge (
         .rst_n       (apb_rst_n)
     );
 
-    // core reset as seen here: asserted at once, released two pclk edges after rst_n
+    // core reset seen in pclk, asserted at once and released two pclk edges after rst_n
     reset_sync u_core_reset (
         .clk         (pclk),
         .async_rst_n (core_reset_n),
@@ -53,10 +53,11 @@ module apb_bridge (
         .q   (acknowledge)
     );
 
-    logic setup;
+    logic start;
     logic pending_q;
 
-    assign setup = apb_psel && !apb_penable;
+    // an access starts in its setup phase, or in its access phase when its setup fell inside the reset release
+    assign start = apb_psel && (!apb_penable || (!pending_q && !apb_pready));
 
     always_ff @(posedge pclk) begin
         if (!apb_rst_n) begin
@@ -68,10 +69,10 @@ module apb_bridge (
         end else begin
             apb_pready <= 1'b0;
             if (!core_live_n) begin
-                // the core is in reset: answer at once with an error
+                // answer at once with an error while the core is in reset
                 pending_q      <= 1'b0;
                 request_toggle <= 1'b0;
-                if (setup || pending_q) begin
+                if (start || pending_q) begin
                     apb_pready  <= 1'b1;
                     apb_pslverr <= 1'b1;
                     apb_prdata  <= '0;
@@ -83,7 +84,7 @@ module apb_bridge (
                     apb_pslverr <= response_error;
                     apb_prdata  <= response_data;
                 end
-            end else if (setup) begin
+            end else if (start) begin
                 pending_q      <= 1'b1;
                 request_toggle <= !request_toggle;
             end
@@ -91,7 +92,7 @@ module apb_bridge (
     end
 
     always_ff @(posedge pclk) begin
-        if (setup && !pending_q) begin
+        if (start && !pending_q) begin
             request_address <= apb_paddr;
             request_write   <= apb_pwrite;
             request_data    <= apb_pwdata;

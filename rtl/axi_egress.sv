@@ -52,7 +52,7 @@ module axi_egress (
     assign push         = !hold_q && beat_valid;
     assign push_address = push && beat_first;
 
-    // write data: output register and skid register
+    // write data output and skid registers
     logic         w_valid_q;
     logic         w_skid_valid_q;
     logic         w_take;
@@ -119,7 +119,7 @@ module axi_egress (
     assign w_last   = w_out_q[576];
     assign w_valid  = w_valid_q;
 
-    // write address: output register and skid register
+    // write address output and skid registers
     logic                    aw_valid_q;
     logic                    aw_skid_valid_q;
     logic                    aw_take;
@@ -179,7 +179,7 @@ module axi_egress (
     assign aw_id      = aw_out_q[110:105];
     assign aw_valid   = aw_valid_q;
 
-    // one registered stall: a full skid register, or a header read taken by a retirement
+    // one registered stall, for a full skid register or a header read taken by a retirement
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             hold_q <= 1'b0;

@@ -34,7 +34,7 @@ module egress_aligner (
     output logic [5:0]   out_id
 );
 
-    // rotate by the dword offset; the lanes below it come from the previous input beat
+    // rotate by the dword offset, taking the lanes below it from the previous input beat
     logic [511:0] rotated;
     logic [511:0] previous_q;
     logic [511:0] merged;
@@ -52,7 +52,7 @@ module egress_aligner (
         end
     end
 
-    // strobes: first dword BE, last dword BE, full dwords between
+    // first dword BE, last dword BE, full dwords between
     logic lower_ok;
     logic upper_ok;
     logic first_dword;

@@ -67,7 +67,7 @@ module hdr_decode (
     assign be_ok     = (length == 10'd1) ? (last_be == 4'd0) : ((first_be != 4'd0) && (last_be != 4'd0));
     assign well_formed = length_ok && page_ok && be_ok;
 
-    // credits and beats; a length of zero stands for 1024 dwords
+    // credits and beats, where a length of zero means 1024 dwords
     logic [10:0] length_dw;
     logic [2:0]  out_beats;
 

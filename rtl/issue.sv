@@ -46,7 +46,7 @@ module issue (
     output logic [5:0]   beat_id
 );
 
-    // sequencer: one slot a cycle, a read per input beat and a flush when the aligner needs one more
+    // one slot a cycle, a read for each input beat, then a flush slot when the aligned write is one beat longer
     logic [5:0] sequence_entry_q;
     logic [2:0] sequence_beat_q;
     logic [1:0] sequence_reads_q;
@@ -171,7 +171,7 @@ module issue (
     assign select_bank = b_bank_q;
     assign read_load   = !hold && b_valid_q && b_read_q;
 
-    // read register stage: beat control and the write's fields
+    // read register stage, beat control and the write's fields
     logic       c_valid_q;
     logic       c_first_q;
     logic       c_flush_q;

@@ -30,7 +30,8 @@ module payload_buffer #(
     output logic [511:0] read_data
 );
 
-    localparam int Homes = 4 * ENTRIES;
+    localparam int Homes     = 4 * ENTRIES;
+    localparam int HomeWidth = $clog2(Homes);
 
     // write register in the slice channels
     logic         write_valid_q;
@@ -57,7 +58,7 @@ module payload_buffer #(
     assign written_last  = write_last_q;
     assign written_entry = write_home_q[7:2];
 
-    // steering: the write takes the bank that the read leaves free
+    // the write takes the bank that the read leaves free
     logic write_bank;
     logic enable0;
     logic enable1;
@@ -85,7 +86,7 @@ module payload_buffer #(
         end
     end
 
-    assign locate_bank = location_q[locate_home];
+    assign locate_bank = location_q[locate_home[HomeWidth-1:0]];
 
     // macros and read register, one 128-bit slice each
     logic [511:0] bank0_data;

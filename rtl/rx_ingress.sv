@@ -232,7 +232,7 @@ module rx_ingress #(
         return_credits_q <= end_credits;
     end
 
-    // credit return: start delay, initial advertisement, then the queue
+    // credit return, after the start delay and the initial advertisement
     logic [6:0]  boot_q;
     logic        boot_pulse;
     logic [6:0]  queue_header_q;
@@ -275,7 +275,7 @@ module rx_ingress #(
     assign header_taken = boot_pulse ? 7'd0 : {6'd0, next_header};
     assign data_taken   = boot_pulse ? 11'd0 : {6'd0, next_data};
 
-    // the controller's credits by this block's count
+    // the controller's credits by this block's count, from the cycle a credit is on the port
     logic        consume;
     logic [10:0] consume_data;
 
@@ -295,8 +295,8 @@ module rx_ingress #(
             queue_data_q       <= total_data - data_taken;
             header_q           <= next_header;
             data_q             <= next_data;
-            available_header_q <= available_header_q + {6'd0, next_header} - {6'd0, consume};
-            available_data_q   <= available_data_q + {6'd0, next_data} - consume_data;
+            available_header_q <= available_header_q + {6'd0, header_q} - {6'd0, consume};
+            available_data_q   <= available_data_q + {6'd0, data_q} - consume_data;
         end
     end
 

@@ -31,6 +31,19 @@ module slot_map (
     logic        ahead_same_set_q;
     logic        ahead_same_key_q;
 
+    // flags of the set read one stage ahead, replaced by the update of the header ahead when it is in the same set
+    logic        look_valid0_q;
+    logic        look_valid1_q;
+    logic        look_alias0_q;
+    logic        look_alias1_q;
+    logic        ahead_valid_q;
+    logic        ahead_alias0_q;
+    logic        ahead_alias1_q;
+    logic        alias_next0;
+    logic        alias_next1;
+    logic        alias0;
+    logic        alias1;
+
     logic        bypass0;
     logic        bypass1;
     logic        hit0;
@@ -63,11 +76,13 @@ module slot_map (
     // compare, with the claim ahead bypassed in
     assign bypass0 = claim_q && !claim_way_q && ahead_same_set_q;
     assign bypass1 = claim_q && claim_way_q && ahead_same_set_q;
-    assign hit0    = bypass0 ? ahead_same_key_q : (tag_valid0_q[alloc_set] && (tag_way0[36:0] == alloc_key));
-    assign hit1    = bypass1 ? ahead_same_key_q : (tag_valid1_q[alloc_set] && (tag_way1[36:0] == alloc_key));
+    assign hit0    = bypass0 ? ahead_same_key_q : (look_valid0_q && (tag_way0[36:0] == alloc_key));
+    assign hit1    = bypass1 ? ahead_same_key_q : (look_valid1_q && (tag_way1[36:0] == alloc_key));
 
     // a flagged alias holds only while its slot has entries
-    assign alias_active = (alias0_q[alloc_set] && busy_way0) || (alias1_q[alloc_set] && busy_way1);
+    assign alias0       = (ahead_valid_q && ahead_same_set_q) ? ahead_alias0_q : look_alias0_q;
+    assign alias1       = (ahead_valid_q && ahead_same_set_q) ? ahead_alias1_q : look_alias1_q;
+    assign alias_active = (alias0 && busy_way0) || (alias1 && busy_way1);
 
     always_comb begin
         claim      = 1'b0;
@@ -104,12 +119,29 @@ module slot_map (
     end
 
     always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ahead_valid_q <= 1'b0;
+        end else begin
+            ahead_valid_q <= alloc_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
         claim_way_q      <= claim_way;
         ahead_same_set_q <= lookup_set == alloc_set;
         ahead_same_key_q <= lookup_key == alloc_key;
+        look_valid0_q    <= tag_valid0_q[lookup_set];
+        look_valid1_q    <= tag_valid1_q[lookup_set];
+        look_alias0_q    <= alias0_q[lookup_set];
+        look_alias1_q    <= alias1_q[lookup_set];
+        ahead_alias0_q   <= alias_next0;
+        ahead_alias1_q   <= alias_next1;
     end
 
     // tag valid and alias flags
+    assign alias_next0 = (alias_join && !way) || (alias0 && busy_way0);
+    assign alias_next1 = (alias_join && way) || (alias1 && busy_way1);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             tag_valid0_q <= '0;
@@ -123,16 +155,8 @@ module slot_map (
             if (claim && claim_way) begin
                 tag_valid1_q[alloc_set] <= 1'b1;
             end
-            if (alias_join && !way) begin
-                alias0_q[alloc_set] <= 1'b1;
-            end else if (!busy_way0) begin
-                alias0_q[alloc_set] <= 1'b0;
-            end
-            if (alias_join && way) begin
-                alias1_q[alloc_set] <= 1'b1;
-            end else if (!busy_way1) begin
-                alias1_q[alloc_set] <= 1'b0;
-            end
+            alias0_q[alloc_set] <= alias_next0;
+            alias1_q[alloc_set] <= alias_next1;
         end
     end
 

@@ -5,9 +5,12 @@ module tracker #(
     input  logic         rst_n,
     input  logic         scan_enable,
 
-    // reservation in the ingress stage
+    // reservation and slot compare in the ingress stage
     input  logic         reserve,
     output logic [5:0]   free_index,
+    input  logic [4:0]   lookup_set,
+    input  logic [15:0]  lookup_requester,
+    input  logic         lookup_pasid_valid,
 
     // allocation
     input  logic         alloc_valid,
@@ -70,7 +73,8 @@ module tracker #(
     output logic [63:0]  slot_idle
 );
 
-    localparam int Pairs = ENTRIES * (ENTRIES - 1) / 2;
+    localparam int Pairs      = ENTRIES * (ENTRIES - 1) / 2;
+    localparam int EntryWidth = $clog2(ENTRIES);
 
     function automatic int pair_index(input int older_entry, input int younger_entry);
         return older_entry * ENTRIES - older_entry * (older_entry + 1) / 2 + younger_entry - older_entry - 1;
@@ -91,11 +95,11 @@ module tracker #(
     logic [ENTRIES-1:0] extra_q;
     logic [3:0]         credits_q   [ENTRIES];
 
-    // same-slot rows clear at issue, order rows at retirement
+    // same-slot rows wait for issue, order rows for retirement
     logic [ENTRIES-1:0] same_q  [ENTRIES];
     logic [ENTRIES-1:0] order_q [ENTRIES];
 
-    // age pairs: bit set when the lower index is the older entry
+    // age pairs, set while the lower index is the older entry
     logic [Pairs-1:0]   age_q;
     logic [ENTRIES-1:0] older [ENTRIES];
 
@@ -172,35 +176,64 @@ module tracker #(
     // a new entry is younger than every other
     always_ff @(posedge clk) begin
         for (int i = 0; i < ENTRIES; i++) begin
-            for (int j = i + 1; j < ENTRIES; j++) begin
-                if (alloc_hot[i]) begin
+            for (int j = 0; j < ENTRIES; j++) begin
+                if ((j > i) && alloc_hot[i]) begin
                     age_q[pair_index(i, j)] <= 1'b0;
-                end else if (alloc_hot[j]) begin
+                end else if ((j > i) && alloc_hot[j]) begin
                     age_q[pair_index(i, j)] <= 1'b1;
                 end
             end
         end
     end
 
-    // rows of the new entry
-    logic [ENTRIES-1:0] same_way0;
-    logic [ENTRIES-1:0] same_way1;
-    logic [ENTRIES-1:0] same_row;
-    logic [ENTRIES-1:0] requester_row;
-    logic [ENTRIES-1:0] order_row;
+    // slot and requester compares one stage ahead, so that allocation only selects and masks
+    logic [ENTRIES-1:0] ahead_way0_q;
+    logic [ENTRIES-1:0] ahead_way1_q;
+    logic [ENTRIES-1:0] ahead_requester_q;
+    logic [ENTRIES-1:0] last_alloc_q;
+    logic [5:0]         last_slot_q;
+    logic               last_requester_q;
 
-    always_comb begin
-        for (int i = 0; i < ENTRIES; i++) begin
-            same_way0[i]     = valid_q[i] && (slot_q[i] == {1'b0, alloc_set});
-            same_way1[i]     = valid_q[i] && (slot_q[i] == {1'b1, alloc_set});
-            requester_row[i] = (requester_q[i] == alloc_requester) && (pasid_valid_q[i] != alloc_pasid_valid);
+    always_ff @(posedge clk) begin
+        if (reserve) begin
+            for (int i = 0; i < ENTRIES; i++) begin
+                ahead_way0_q[i]      <= slot_q[i] == {1'b0, lookup_set};
+                ahead_way1_q[i]      <= slot_q[i] == {1'b1, lookup_set};
+                ahead_requester_q[i] <= (requester_q[i] == lookup_requester) && (pasid_valid_q[i] != lookup_pasid_valid);
+            end
         end
     end
+
+    always_ff @(posedge clk) begin
+        last_alloc_q     <= alloc_hot;
+        last_slot_q      <= alloc_slot;
+        last_requester_q <= (alloc_requester == lookup_requester) && (alloc_pasid_valid != lookup_pasid_valid);
+    end
+
+    // rows of the new entry, for either way
+    logic               last_way0;
+    logic               last_way1;
+    logic [ENTRIES-1:0] same_way0;
+    logic [ENTRIES-1:0] same_way1;
+    logic [ENTRIES-1:0] requester_row;
+    logic [ENTRIES-1:0] order_way0;
+    logic [ENTRIES-1:0] order_way1;
+    logic [ENTRIES-1:0] same_row;
+    logic [ENTRIES-1:0] order_row;
+
+    // the entry allocated on the edge of those compares had other fields then, so its bits come from here
+    assign last_way0     = last_slot_q == {1'b0, alloc_set};
+    assign last_way1     = last_slot_q == {1'b1, alloc_set};
+    assign same_way0     = ((ahead_way0_q & ~last_alloc_q) | (last_alloc_q & {ENTRIES{last_way0}})) & valid_q;
+    assign same_way1     = ((ahead_way1_q & ~last_alloc_q) | (last_alloc_q & {ENTRIES{last_way1}})) & valid_q;
+    assign requester_row = (ahead_requester_q & ~last_alloc_q) | (last_alloc_q & {ENTRIES{last_requester_q}});
+    assign order_way0    = valid_q & ~same_way0 & (alloc_strict ? {ENTRIES{1'b1}} : requester_row);
+    assign order_way1    = valid_q & ~same_way1 & (alloc_strict ? {ENTRIES{1'b1}} : requester_row);
 
     assign busy_way0 = |same_way0;
     assign busy_way1 = |same_way1;
     assign same_row  = alloc_slot[5] ? same_way1 : same_way0;
-    assign order_row = valid_q & ~same_row & (alloc_strict ? {ENTRIES{1'b1}} : requester_row);
+    assign order_row = alloc_slot[5] ? order_way1 : order_way0;
 
     for (genvar i = 0; i < ENTRIES; i++) begin : g_row
         logic               row_clk;
@@ -245,6 +278,7 @@ module tracker #(
     end
 
     // ready, oldest ready and slot head
+    logic [ENTRIES-1:0] older_valid [ENTRIES];
     logic [ENTRIES-1:0] same_live [ENTRIES];
     logic [ENTRIES-1:0] blocked_same;
     logic [ENTRIES-1:0] blocked_order;
@@ -257,9 +291,10 @@ module tracker #(
 
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
-            same_live[i]     = same_q[i] & older[i] & valid_q;
+            older_valid[i]   = older[i] & valid_q;
+            same_live[i]     = same_q[i] & older_valid[i];
             blocked_same[i]  = |(same_live[i] & ~issued_q);
-            blocked_order[i] = |(order_q[i] & older[i] & valid_q);
+            blocked_order[i] = |(order_q[i] & older_valid[i]);
             head[i]          = ~|same_live[i];
         end
     end
@@ -312,7 +347,7 @@ module tracker #(
     assign pick_extra  = |(extra_q & pick_q);
     assign pick_single = |(single & pick_q);
 
-    // response match: the oldest entry of the slot must be issued
+    // a response retires the oldest entry of its slot, which must have issued
     logic [ENTRIES-1:0] match;
     logic               matched;
     logic [5:0]         match_entry;
@@ -464,10 +499,17 @@ module tracker #(
 
     assign allocated_count = count_q;
 
+    // credits keep an entry free for every header that holds one
+    always_ff @(posedge clk) begin
+        if (rst_n && reserve) begin
+            assert (!used_q[free_index[EntryWidth-1:0]]);
+        end
+    end
+
     // a home is never written once its entry has issued
     always_ff @(posedge clk) begin
         if (rst_n && write_valid) begin
-            assert (!issued_q[write_entry]);
+            assert (!issued_q[write_entry[EntryWidth-1:0]]);
         end
     end
 
