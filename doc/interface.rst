@@ -72,7 +72,9 @@ Ingress port
 
 Every input is registered at the port. The block accepts a beat in every cycle in which
 ``rx_valid`` is high; there is no back-pressure. Beats of one TLP may have idle cycles
-between them, and the next TLP may start in the cycle after ``rx_eop``. The maximum payload
+between them, and the next TLP may start in the cycle after ``rx_eop``. A beat with ``rx_sop``
+inside an open TLP counts as a payload beat of that TLP, which is then malformed by its beat
+count, and a beat without ``rx_sop`` outside a TLP is dropped. The maximum payload
 is 256 bytes, so a legal TLP has at most four beats.
 
 Header fields
@@ -215,7 +217,7 @@ AXI4 write port
      - 1 except while ``rst_n`` is low
 
 ``axi_awvalid`` and ``axi_wvalid`` stay high until their ready is seen, with their payload
-unchanged. A write's AW may come before, with or after its first W beat, and the W bursts
+unchanged. A write's AW request is driven in the cycle of its first W beat, and the W bursts
 follow the order of the AW requests. A 64-byte-aligned write leaves with as many W beats as
 it arrived with; a write at a DW offset that spans one more 64-byte line leaves with one more
 beat.
@@ -232,7 +234,8 @@ The set is h[4:0]. Each set has two ways, so there are 64 slots, and the slot {w
 AXI ID. A stream that has a tag in its set keeps its slot. A new stream claims a way whose slot
 has no write in flight, way 0 first. When both ways of the set are busy, or while either slot
 of the set carries an alias flag, a new stream joins the slot of way h[5] as an alias and
-CNT_ALIAS counts it. The alias flag of a slot clears when it has no write in flight. An alias
+CNT_ALIAS counts it. The alias flag of a slot counts only while the slot has a write in flight,
+so it lapses when the slot drains. An alias
 only adds ordering.
 
 Ordering
@@ -262,8 +265,8 @@ Responses
 
 A write response retires the oldest issued write of slot ``axi_bid`` that has no response yet.
 It returns that write's header credit and data credits. A response that matches no issued write
-is dropped and counted in CNT_UNEXPECTED_RESPONSE alone, whatever its bresp. An error response also sets the slot's bit in
-SLOT_ERR and counts in CNT_ERROR_RESPONSE; if the slot's SLOT_ERR bit was clear, the retirement
+is dropped and counted in CNT_UNEXPECTED_RESPONSE alone, whatever its bresp. An error response
+also sets the slot's bit in SLOT_ERR and counts in CNT_ERROR_RESPONSE; if the slot's SLOT_ERR bit was clear, the retirement
 row records the write's sequence number and address.
 
 Latency and rate
@@ -284,8 +287,9 @@ APB4 port
 ``apb_pprot``, ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` form an APB4 completer in the
 ``pclk`` domain. ``apb_pprot`` is not used, and ``apb_pstrb`` selects the bytes written in RW
 and W1C registers. All registers live in the core domain. Each access crosses to ``clk`` as a
-toggle request and back as a toggle acknowledge, so ``apb_pready`` rises some pclk cycles into
-the access phase (the plan gives the count). An access to an address not in the table ends
+toggle request and back as a toggle acknowledge, so ``apb_pready`` rises in the 4th access
+cycle, or up to the 6th in the first pclk cycles after ``presetn`` rises. An address with
+``apb_paddr[1:0]`` not 0 is not in the table. An access to an address not in the table ends
 with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register ends
 without an error and changes nothing, and reserved bits read 0.
 
@@ -314,7 +318,7 @@ Registers
    * - 0x00C
      - STATUS
      - RO
-     - [6:0] writes in flight; [8] initial credits all returned
+     - [6:0] entries allocated; [8] initial credits all returned
    * - 0x010
      - ERR_STATUS
      - W1C
@@ -417,9 +421,11 @@ after a core reset, and a write that is later cancelled as malformed has used it
      - that write's awaddr[37:6]
 
 The error fields of a retirement row keep the first error until software clears the slot's
-SLOT_ERR bit; the next error response after that records again. The rows are written only when
-the slot is used. After a reset they keep their old contents,
-so a row is meaningful only once its slot has allocated, or retired, a write since the reset.
+SLOT_ERR bit; the next error response after that records again. Bit 14 stays set after the
+clear until it is overwritten. A row that has never been written reads 0, and retirement-row
+bits 63:15 read 0 until the slot's first error, since the block keeps their validity in
+flip-flops, which a core reset clears. After a core reset every row therefore reads 0 until
+its slot is used again.
 SLOT_IDLE comes from the tracker's flip-flops and is right at all times, so software that waits
 for a slot to drain polls SLOT_IDLE, not the rows.
 

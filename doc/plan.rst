@@ -73,54 +73,92 @@ payload beats, aligns the data and drives AW and W from registers at the east ed
 Pipeline stages
 ~~~~~~~~~~~~~~~
 
-The stage tables below count rising edges of ``clk`` from the edge that registers a beat at the
-port (edge 1).
+The stage tables count rising edges of ``clk``; E0 is the edge that loads a beat into the
+ingress registers.
 
-.. list-table:: Allocation
+.. list-table:: Allocation and issue of a 1-beat write to an idle block
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - E0
+     - ingress registers take the header, the PASID prefix and the beat
+   * - E1
+     - decode, classification and credit check; the lowest free entry is reserved and the tag
+       rows are read; slot and requester compares over all entries are registered; the beat is
+       in the buffer's write register
+   * - E2
+     - tags compared with the claim ahead, slot chosen and claimed, dependency, age and header
+       rows written; the beat is written to the SRAM and the location table updated
+   * - E3
+     - oldest-ready pick registered; the allocation row of the stream state is written
+   * - E4
+     - sequencer register: home and bank from the location table
+   * - E5
+     - SRAM and header RAM read
+   * - E6
+     - read register after the bank select; header fields captured
+   * - E7
+     - aligner register: rotation, strobes, ``wlast``
+   * - E8
+     - AW and W output registers; ``axi_awvalid`` and ``axi_wvalid`` are high from here
+
+The fabric first samples both valids high at E9, so the idle issue latency, counted from the
+edge that accepts the last beat to the edge at which both valids are high, is 9 cycles against
+the specification's 12. For a longer write the pick waits for the last beat, which is written
+two edges after it is accepted, so the count is the same from the last beat. No stage may be
+added on this path. The AW request leaves in the cycle of its first W beat, so that a fabric
+that waits for W data before ``axi_awready`` cannot deadlock the shared stall.
+
+.. list-table:: Retirement
    :header-rows: 1
 
    * - edge
      - step
-   * - 1
-     - ingress registers take the header, the PASID prefix and the first beat
-   * - 2
-     - key hashed, tag rows read, entry chosen; the beat is in the buffer's write register
-   * - 3
-     - tags compared with the claim ahead, slot chosen, entry allocated (dependency, age, slot,
-       header RAM write); the beat is written to the SRAM
-   * - 4
-     - the entry is ready and can be picked
+   * - B0
+     - write response registered at the east edge
+   * - B1
+     - slot matched to its oldest issued entry, entry and homes freed, credits queued
+   * - B2
+     - credit output registers loaded; the credit is on the port 3 cycles after the response
+   * - B4
+     - retirement row written; SLOT_IDLE rises one cycle after the slot's last entry is freed
 
-.. list-table:: Issue, for a 1-beat write
+A first error response borrows the header RAM read port in the cycle after B1 to read the
+write's address, which holds the issue pipeline for one cycle.
+
+.. list-table:: Consumed TLPs and cancel
    :header-rows: 1
 
    * - edge
      - step
-   * - 4
-     - oldest-ready pick registered
-   * - 5
-     - header RAM and location table read, SRAM address registered
-   * - 6
-     - SRAM read
-   * - 7
-     - bank select, read register
-   * - 8
-     - aligner register
-   * - 9
-     - AW and W output registers: ``axi_awvalid`` and ``axi_wvalid`` high
+   * - X
+     - outcome decided on the ``rx_eop`` beat
+   * - X+1
+     - outcome registered, counters and status updated
+   * - X+2
+     - a cancelled entry is freed; credits queued and the credit output register loaded
 
-The bound is counted on the commonest case, a 1-beat write to an idle block. Its last beat is
-accepted at edge 1 and both valids are high after edge 9, so the idle issue latency is 8 cycles
-from the accepting edge to the edge at which both valids are first seen high, against the
-specification's 12. For a longer write the pick waits for the last beat, which is written two
-edges after it is accepted, so the count is the same. No stage may be added on this path.
+A cancelled entry is freed before the next header can be allocated, which is at least E2 of a
+header that arrives in the cycle after ``rx_eop``. A cancelled write keeps its sequence number
+and its allocation row.
 
-Retirement
+Credits after reset
+~~~~~~~~~~~~~~~~~~~
+
+The internal core reset is released two edges after ``rst_n`` rises. Sixteen cycles later the
+credit outputs go high, after the 18th rising edge, and the controller first samples them at the
+19th. The initial return takes ``TRACKER_ENTRIES`` cycles of one header and 16 data credits,
+after which STATUS[8] is set. The credit outputs, like the AXI valids, are forced low by the
+internal reset.
+
+APB access
 ~~~~~~~~~~
 
-A write response is registered at the east edge, matched to the oldest issued entry of its slot
-in the next cycle, and the entry is freed in the cycle after. Its credits are queued to the
-credit return logic at the west edge and driven from flip-flops there.
+The request toggle is set at the end of the setup phase. With ``clk`` at 1.25 ns and ``pclk``
+at 10 ns, ``apb_pready`` is high in the 4th access cycle (3 wait states). In the first pclk
+cycles after ``presetn`` rises an access can take up to 6 access cycles. While the core is in
+reset an access ends in its first access cycle with ``apb_pslverr``.
 
 Payload buffer
 --------------
@@ -152,13 +190,17 @@ Line rate
 ---------
 
 A 64-byte write holds its credits from its arrival until they are seen again by the
-controller: 8 cycles to the AXI output, the fabric's 30 cycles after WLAST, 3 cycles to capture
-the response, retire and register the credit, and 1 cycle for the controller to use it, about
-42 cycles against 48 entries, so writes of one beat a cycle never run out of credit. For
-256-byte writes, one every 4 cycles, a write holds its credits for about 3 + 8 + 3 + 160 + 3 + 1
-= 178 cycles, which is 45 writes in flight against 48. The response latencies scale with
+controller: 9 cycles to the AXI output, the fabric's 30 cycles after WLAST, 3 cycles to capture
+the response, retire and register the credit, and 1 cycle for the controller to use it, 14
+cycles beside the fabric's in all, so 44 cycles against 48 entries, and writes of one beat a
+cycle never run out of credit. Measured on the RTL, 64-byte writes keep full rate up to a
+fabric latency of 34 cycles. For 256-byte writes, one every 4 cycles, a write holds its
+credits for about 3 + 9 + 3 + 160 + 3 + 1 = 179 cycles, which is 45 writes in flight against
+48. The response latencies scale with
 ``TRACKER_ENTRIES`` (30 x ``TRACKER_ENTRIES`` / 48 and 160 x ``TRACKER_ENTRIES`` / 48 cycles,
-rounded down). Both figures are defined on 64-byte-aligned writes with the IDO attribute set.
+rounded down). The 14 cycles beside the fabric do not scale, so at 32 entries 64-byte writes
+reach only 94% with a 20-cycle fabric; the rule holds at 48 and 64 entries. Both figures are
+defined on 64-byte-aligned writes with the IDO attribute set.
 A write at a DW offset leaves as one more W beat than it arrived with, so offset traffic runs at
 50% (64-byte) and 80% (256-byte) of line rate.
 
@@ -267,4 +309,4 @@ Budgets
      - read register in the slice channel
    * - idle issue latency
      - 12 cycles
-     - 8 on a 1-beat write
+     - 9 on a 1-beat write
