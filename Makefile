@@ -8,7 +8,8 @@ NAME  := doris_ido
 .PHONY: all check model flow signoff clean
 all: flow
 
-include mk/*.mk
+# the flow defines the stage folders that the later fragments use
+include mk/flow.mk $(filter-out mk/flow.mk,$(sort $(wildcard mk/*.mk)))
 
 clean:
 	rm -rf $(BUILD)/*

@@ -2,6 +2,7 @@
 
 CI_OUT := $(BUILD)/ci
 CI_STEPS := tools lock-bench flow-place early floorplan
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-tools ci-lock-bench ci-early ci-floorplan
 

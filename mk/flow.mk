@@ -11,7 +11,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS_RESULTS := $(FLOW_OUT)/orfs/results/asap7/$(NAME)/base
 ORFS_REPORTS := $(FLOW_OUT)/orfs/reports/asap7/$(NAME)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk STAGES=$(abspath $(FLOW_OUT)) \
        NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

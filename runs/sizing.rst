@@ -1,0 +1,35 @@
+Sizing of the tracker
+=====================
+
+The plan sets ``TRACKER_ENTRIES`` against the planned 48,000 logic cells at the first
+synthesis. The counts below are ORFS synthesis at the slow corner, with buffers and tie cells
+left out (``make synth``, report ``synth_units.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - entries
+     - logic cells
+     - of which tracker
+     - flip-flops
+   * - 55daef1, first complete RTL
+     - 48
+     - 49,298
+     - 26,877
+     - 13,733
+   * - a1a2f06, compares a stage ahead
+     - 48
+     - 46,920
+     - 24,640
+     - 13,939
+   * - a1a2f06 with the default changed to 49, in a scratch copy
+     - 49
+     - 51,231
+     -
+     - 14,235
+
+At 48 entries the count is 1,080 cells under the plan's figure, and at 49 it is 3,231 over,
+so the tracker keeps the planned 48 entries. The step of 4,300 cells for one entry is far more
+than the matrices' growth of about 300 flip-flops; its cause was not studied, since 48 is the
+nearer value either way. The 49-entry netlist was not placed or simulated.
