@@ -288,7 +288,8 @@ APB4 port
 ``pclk`` domain. ``apb_pprot`` is not used, and ``apb_pstrb`` selects the bytes written in RW
 and W1C registers. All registers live in the core domain. Each access crosses to ``clk`` as a
 toggle request and back as a toggle acknowledge, so ``apb_pready`` rises in the 4th access
-cycle, or up to the 6th in the first pclk cycles after ``presetn`` rises. An address with
+cycle with ``clk`` at 1.25 ns and ``pclk`` at 10 ns; an access whose setup phase starts within
+4 ``pclk`` edges after ``presetn`` rises may end as late as the 6th access cycle. An address with
 ``apb_paddr[1:0]`` not 0 is not in the table. An access to an address not in the table ends
 with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register ends
 without an error and changes nothing, and reserved bits read 0.

@@ -2,10 +2,14 @@ include = "signoff/doris_ido.limits.toml"
 design = "design.json"
 patience = 4
 
+# the stage folder; a second build tree is judged with -D stages=FOLDER
+[vars]
+stages = "build/doris_ido"
+
 [files]
-synth = "build/doris_ido/synth.v"
-odb = "build/doris_ido/final.odb"
-gds = "build/doris_ido/final.gds"
+synth = "$stages/synth.v"
+odb = "$stages/final.odb"
+gds = "$stages/final.gds"
 
 [[mode]]
 name = "func"

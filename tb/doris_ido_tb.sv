@@ -259,6 +259,7 @@ module doris_ido_tb;
   int expected_outcomes [5];
   int expected_alias = -1;
   bit first_tlp_armed = 1'b0;
+  bit reset_noise = 1'b0;
   tlp_t first_tlp;
   int unsigned serial = 1;
 
@@ -354,6 +355,16 @@ module doris_ido_tb;
         expected_outcomes[i] = 0;
       if (expected_alias > 0)
         expected_alias = 0;
+
+      // TLP beats while rst_n is low, which the block must ignore
+      if (reset_noise) begin
+        rx_valid <= 1'b1;
+        rx_sop <= rng[0] || rng[1];
+        rx_eop <= rng[2];
+        rx_data <= {16{rng}};
+        rx_hdr <= make_header(rng[3] ? 3'b011 : 3'b010, 5'b00000, 3'd0, rng[4], 1'b0, 10'(rng[12:8]), 16'(rng >> 16),
+            8'd0, 4'hF, 4'hF, 64'(rng) << 6);
+      end
 
       // a TLP in the first cycle after reset, which the block must ignore
       if (release_next && first_tlp_armed) begin
@@ -1236,6 +1247,65 @@ module doris_ido_tb;
           awid_of(a2.serial), s, 32 + s));
   endtask
 
+  // in eight sets at once, A and B hold both ways and C joins one as an alias; after the other way drains, the
+  // flag must still send C and a new stream G to C's slot instead of a claim of the idle way
+  task automatic alias_sets(input int first_set, input int parity);
+    stream_t c [8];
+    stream_t g [8];
+    tlp_t held [8][3];
+    tlp_t c2 [8];
+    tlp_t g1 [8];
+    tlp_t other [8];
+    int way [8];
+    int set;
+    int slot;
+    for (int i = 0; i < 8; i++) begin
+      set = first_set + i;
+      way[i] = (set + parity) % 2;
+      c[i] = new_stream(set, way[i], chance(50));
+      g[i] = new_stream(set, way[i], chance(50));
+      held[i][0] = make_tlp(new_stream(set, -1, chance(50)), 16, 0, 1'b1);
+      held[i][1] = make_tlp(new_stream(set, -1, chance(50)), 16, 0, 1'b1);
+      held[i][2] = make_tlp(c[i], urange(1, 16), 0, 1'b1);
+      held[i][0].latency = way[i] == 0 ? 500 : 20;
+      held[i][1].latency = way[i] == 1 ? 500 : 20;
+      held[i][2].latency = 500;
+      for (int k = 0; k < 3; k++)
+        send(held[i][k]);
+    end
+    for (int i = 0; i < 8; i++)
+      wait_retired(held[i][1 - way[i]].serial);
+    cycles(10);
+
+    // each pair follows a claim in an idle set outside the eight
+    for (int i = 0; i < 8; i++) begin
+      other[i] = make_tlp(new_stream((first_set + 8 + i) % 32, -1, chance(50)), 1, 0, 1'b1);
+      c2[i] = make_tlp(c[i], urange(1, 16), 0, 1'b1);
+      g1[i] = make_tlp(g[i], 16, 0, 1'b1);
+      send(other[i]);
+      send(c2[i]);
+      send(g1[i]);
+    end
+    drain("aliases in many sets");
+    for (int i = 0; i < 8; i++) begin
+      set = first_set + i;
+      slot = 32 * way[i] + set;
+      if (awid_of(held[i][0].serial) != set || awid_of(held[i][1].serial) != 32 + set)
+        error($sformatf("aliases in many sets: new streams of set %0d on IDs %0d and %0d", set,
+            awid_of(held[i][0].serial), awid_of(held[i][1].serial)));
+      if (awid_of(held[i][2].serial) != slot || awid_of(c2[i].serial) != slot || awid_of(g1[i].serial) != slot)
+        error($sformatf("aliases in many sets: set %0d with a flag on slot %0d, aliases on IDs %0d, %0d and %0d", set,
+            slot, awid_of(held[i][2].serial), awid_of(c2[i].serial), awid_of(g1[i].serial)));
+      if (awid_of(other[i].serial) != (set + 8) % 32)
+        error($sformatf("aliases in many sets: new stream of idle set %0d on ID %0d", (set + 8) % 32,
+            awid_of(other[i].serial)));
+      if (sop_of[g1[i].serial] > b_edge_of(held[i][2].serial))
+        error($sformatf("aliases in many sets: set %0d drained before its last new stream came", set));
+    end
+    if (expected_alias >= 0)
+      expected_alias += 24;
+  endtask
+
   task automatic random_traffic(input int count, input int ido_pct, input int bad_pct, input int slow_pct,
       input int error_pct);
     stream_t pool [];
@@ -1306,6 +1376,9 @@ module doris_ido_tb;
     // R1 and R2
     new_stream_pair();
     three_streams();
+    for (int parity = 0; parity < 2; parity++)
+      for (int first = 0; first < 32; first += 8)
+        alias_sets(first, parity);
     check_counters("ordering, directed");
 
     // mixed traffic with colliding sets
@@ -1701,6 +1774,72 @@ module doris_ido_tb;
 
   // registers
 
+  // half the slots at a time held by slow writes, each ending in an error response
+  task automatic every_slot();
+    int unsigned tags [$];
+    logic [63:0] busy;
+    logic [31:0] value;
+    stream_t s;
+    tlp_t t;
+    for (int half = 0; half < 2; half++) begin
+      tags.delete();
+      busy = '0;
+      for (int set = 16 * half; set < 16 * half + 16; set++)
+        for (int way = 0; way < 2; way++) begin
+          s = new_stream(set, -1, chance(50));
+          t = make_tlp(s, urange(1, 16), 0, 1'b1);
+          t.latency = 600;
+          t.bresp = (set + way) % 2 == 0 ? 2'b10 : 2'b11;
+          tags.push_back(t.serial);
+          busy[32 * way + set] = 1'b1;
+          send(t);
+        end
+      foreach (tags[i])
+        wait_issued(tags[i]);
+      foreach (tags[i])
+        if (awid_of(tags[i]) != 32 * (i % 2) + 16 * half + i / 2)
+          error($sformatf("every slot: new stream %0d of set %0d on ID %0d, expected %0d", i % 2, 16 * half + i / 2,
+              awid_of(tags[i]), 32 * (i % 2) + 16 * half + i / 2));
+      expect_idle(~busy, $sformatf("every slot, half %0d in flight", half));
+      expect_reg(REG_STATUS, 32'h0000_0120, "STATUS with 32 writes in flight");
+      foreach (tags[i])
+        if (b_edge_of(tags[i]) >= 0)
+          error("every slot: a slow write retired before SLOT_IDLE was read");
+      drain("every slot");
+      expect_idle('1, $sformatf("every slot, half %0d retired", half));
+    end
+  endtask
+
+  // clears of SLOT_ERR by data and byte strobes, from every bit set
+  task automatic slot_error_clears();
+    logic [63:0] data [6];
+    logic [7:0] strobe [6];
+    logic [63:0] model;
+    logic [31:0] mask;
+    data = '{64'h0000_0000_0000_0000, 64'hF0F0_0F0F_0F0F_F0F0, 64'hFFFF_FFFF_FFFF_FFFF, 64'hA5A5_C3C3_3C3C_5A5A,
+        64'hFFFF_FFFF_FFFF_FFFF, 64'hFFFF_FFFF_FFFF_FFFF};
+    strobe = '{8'hFF, 8'b1101_1011, 8'b0010_0100, 8'hFF, 8'hFF, 8'hFF};
+    model = u_sb.slot_error;
+    if (model !== '1)
+      error($sformatf("every slot: the bench expects SLOT_ERR %016h after an error on every slot", model));
+    expect_reg(REG_SLOT_ERR_LO, model[31:0], "SLOT_ERR_LO with every slot in error");
+    expect_reg(REG_SLOT_ERR_HI, model[63:32], "SLOT_ERR_HI with every slot in error");
+    for (int i = 0; i < 6; i++)
+      for (int half = 0; half < 2; half++) begin
+        mask = data[i][32*half +: 32];
+        reg_write(half == 0 ? REG_SLOT_ERR_LO : REG_SLOT_ERR_HI, mask, strobe[i][4*half +: 4]);
+        for (int b = 0; b < 4; b++)
+          if (!strobe[i][4*half + b])
+            mask[8*b +: 8] = 8'h00;
+        model[32*half +: 32] = model[32*half +: 32] & ~mask;
+        u_sb.clear_slot_errors(~model);
+        expect_reg(REG_SLOT_ERR_LO, model[31:0], $sformatf("SLOT_ERR_LO after write %0d to SLOT_ERR_%0s", i,
+            half == 0 ? "LO" : "HI"));
+        expect_reg(REG_SLOT_ERR_HI, model[63:32], $sformatf("SLOT_ERR_HI after write %0d to SLOT_ERR_%0s", i,
+            half == 0 ? "LO" : "HI"));
+      end
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [63:0] alloc_row;
@@ -1718,7 +1857,8 @@ module doris_ido_tb;
     int base_seq;
     int slot;
     int seq;
-    logic [11:0] unmapped [9];
+    logic [11:0] unmapped [$];
+    logic [11:0] mapped [3];
     stream_t x;
     stream_t y;
     tlp_t e1;
@@ -1750,11 +1890,23 @@ module doris_ido_tb;
     expect_reg(REG_SLOT_SEL, 32'h3F, "SLOT_SEL");
     reg_write(REG_SLOT_SEL, 32'h0000_0015, 4'b0000);
     expect_reg(REG_SLOT_SEL, 32'h3F, "SLOT_SEL written without strobes");
+    for (int i = 0; i < 8; i++) begin
+      value = random32();
+      reg_write(REG_SLOT_SEL, value);
+      expect_reg(REG_SLOT_SEL, {26'd0, value[5:0]}, "SLOT_SEL read after its write");
+      reg_write(REG_CTRL, {31'd0, value[6]});
+      expect_reg(REG_CTRL, {31'd0, value[6]}, "CTRL read after its write");
+    end
+    reg_write(REG_CTRL, 32'h0);
     reg_write(REG_SLOT_SEL, 32'h0000_0015);
     expect_reg(REG_SLOT_SEL, 32'h15, "SLOT_SEL");
 
     // addresses outside the map
-    unmapped = '{12'h054, 12'h058, 12'h07C, 12'h100, 12'h444, 12'h808, 12'h840, 12'hFFC, 12'h002};
+    unmapped = {12'h054, 12'h058, 12'h07C, 12'h444, 12'hFFC, 12'h002, 12'h009, 12'h041};
+    mapped = '{12'h000, REG_CTRL, REG_SLOT_SEL};
+    for (int b = 7; b < 12; b++)
+      foreach (mapped[j])
+        unmapped.push_back(mapped[j] | 12'(1 << b));
     foreach (unmapped[i]) begin
       logic [11:0] address;
       address = unmapped[i];
@@ -1852,6 +2004,8 @@ module doris_ido_tb;
       error($sformatf("SLOT_IDLE %016h with three busy slots", idle));
     drain("slot idle");
     check_quiet_state("slot idle");
+    every_slot();
+    slot_error_clears();
 
     // rows of an idle block: entry 0, then entries 0 and 1 back to back
     s = new_stream(6, -1, 1'b1);
@@ -1963,9 +2117,11 @@ module doris_ido_tb;
       first_tlp_armed = 1'b1;
       u_fabric.armed = 1'b1;
       u_fabric.armed_id = 6'(RESERVED_SET);
+      reset_noise = round != 0;
       assert_core();
       repeat (4) @(posedge pclk);
       release_core();
+      reset_noise = 1'b0;
       u_fabric.w_stall_pct = 0;
       t = make_tlp(s, 16, 0, 1'b1);
       send(t);

@@ -21,6 +21,10 @@ module ido_apb_master
   localparam real SKEW = 0.1;
 
   int timeout = 40;
+  int access_cycles = 4;
+  int slow_window = 4;
+  int since_release = 0;
+  int started_at = 0;
   int unsigned rng = 32'h6D2B79F5;
   bit busy = 1'b0;
   logic select = 1'b0;
@@ -57,6 +61,8 @@ module ido_apb_master
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
       input logic [3:0] strobe, input bit at_edge);
     int cycles;
+    string kind;
+    kind = write ? "write" : "read";
     busy = 1'b1;
     if (!at_edge) begin
       @(posedge pclk);
@@ -71,6 +77,7 @@ module ido_apb_master
 
     // signals change a little after the edge, as from a flip-flop
     #(SKEW);
+    started_at = since_release;
     select = 1'b1;
     enable = 1'b0;
     paddr = address;
@@ -110,6 +117,14 @@ module ido_apb_master
         last_end = $realtime;
         if (cycles > longest)
           longest = cycles;
+
+        // an answered access takes the crossing's fixed time, up to two cycles more just after presetn
+        if (!pslverr && started_at >= slow_window && cycles != access_cycles)
+          error($sformatf("APB %0s of %03h: pready in access cycle %0d, expected cycle %0d", kind, address, cycles,
+              access_cycles));
+        if (!pslverr && started_at < slow_window && (cycles < access_cycles || cycles > access_cycles + 2))
+          error($sformatf("APB %0s of %03h just after presetn: pready in access cycle %0d, expected cycle %0d to %0d",
+              kind, address, cycles, access_cycles, access_cycles + 2));
         #(SKEW);
         select = 1'b0;
         enable = 1'b0;
@@ -129,6 +144,12 @@ module ido_apb_master
     end
     busy = 1'b0;
   endtask
+
+  always @(posedge pclk)
+    if (!presetn)
+      since_release <= 0;
+    else if (since_release < 1000)
+      since_release <= since_release + 1;
 
   task automatic request(input bit write, input logic [11:0] address, input logic [31:0] data,
       input logic [3:0] strobe);

@@ -1,0 +1,13 @@
+# Runs
+
+One row for each run that decided something. WNS and TNS are setup at SS with 5% derates and
+38 ps uncertainty; hold is the worse of SS and FF. Placement figures use placement parasitics
+and ideal clocks; later stages use propagated clocks. Area is standard-cell area.
+
+| run | RTL | stage reached | WNS ps | TNS ns | hold ps | overflow | DRC | cell area um2 | record |
+|---|---|---|---|---|---|---|---|---|---|
+| first-place | 55daef1 | detailed placement | -266.8 | -705.1 | -8.2 (FF) | | | 9,401 | [placement.rst](placement.rst) |
+| place-2 | 55daef1 with early edits | detailed placement | -237.8 | -622.1 | -12.9 (FF) | | | 9,058 | [placement.rst](placement.rst) |
+| trial-a1a2f06 | a1a2f06 | detailed placement | -87.6 | -85.4 | -14.7 (FF) | | | 9,147 | [placement.rst](placement.rst) |
+| trial-a1a2f06 | a1a2f06 | clock tree and repair | -182.5 | -185.1 | +7.8 (FF) | | | 10,598 | [placement.rst](placement.rst) |
+| size-49 | a1a2f06, 49 entries | synthesis | | | | | | 8,122 | [sizing.rst](sizing.rst) |
