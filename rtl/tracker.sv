@@ -191,7 +191,8 @@ module tracker #(
     logic [ENTRIES-1:0] ahead_way1_q;
     logic [ENTRIES-1:0] ahead_requester_q;
     logic [ENTRIES-1:0] last_alloc_q;
-    logic [5:0]         last_slot_q;
+    logic               last_way_q;
+    logic               last_same_set_q;
     logic               last_requester_q;
 
     always_ff @(posedge clk) begin
@@ -204,39 +205,67 @@ module tracker #(
         end
     end
 
+    // alloc_set loads lookup_set on reserve, so its compare with the set of this allocation is registered here
     always_ff @(posedge clk) begin
         last_alloc_q     <= alloc_hot;
-        last_slot_q      <= alloc_slot;
+        last_way_q       <= alloc_slot[5];
+        last_same_set_q  <= !reserve || (lookup_set == alloc_set);
         last_requester_q <= (alloc_requester == lookup_requester) && (alloc_pasid_valid != lookup_pasid_valid);
     end
 
     // rows of the new entry, for either way
+    logic               last_live;
     logic               last_way0;
     logic               last_way1;
+    logic [ENTRIES-1:0] earlier_way0;
+    logic [ENTRIES-1:0] earlier_way1;
     logic [ENTRIES-1:0] same_way0;
     logic [ENTRIES-1:0] same_way1;
     logic [ENTRIES-1:0] requester_row;
-    logic [ENTRIES-1:0] order_way0;
-    logic [ENTRIES-1:0] order_way1;
-    logic [ENTRIES-1:0] same_row;
-    logic [ENTRIES-1:0] order_row;
+    logic [ENTRIES-1:0] order_mask;
 
     // the entry allocated on the edge of those compares had other fields then, so its bits come from here
-    assign last_way0     = last_slot_q == {1'b0, alloc_set};
-    assign last_way1     = last_slot_q == {1'b1, alloc_set};
-    assign same_way0     = ((ahead_way0_q & ~last_alloc_q) | (last_alloc_q & {ENTRIES{last_way0}})) & valid_q;
-    assign same_way1     = ((ahead_way1_q & ~last_alloc_q) | (last_alloc_q & {ENTRIES{last_way1}})) & valid_q;
+    assign last_live     = |(last_alloc_q & valid_q);
+    assign last_way0     = last_same_set_q && !last_way_q;
+    assign last_way1     = last_same_set_q && last_way_q;
+    assign earlier_way0  = ahead_way0_q & ~last_alloc_q & valid_q;
+    assign earlier_way1  = ahead_way1_q & ~last_alloc_q & valid_q;
+    assign same_way0     = earlier_way0 | (last_alloc_q & valid_q & {ENTRIES{last_way0}});
+    assign same_way1     = earlier_way1 | (last_alloc_q & valid_q & {ENTRIES{last_way1}});
     assign requester_row = (ahead_requester_q & ~last_alloc_q) | (last_alloc_q & {ENTRIES{last_requester_q}});
-    assign order_way0    = valid_q & ~same_way0 & (alloc_strict ? {ENTRIES{1'b1}} : requester_row);
-    assign order_way1    = valid_q & ~same_way1 & (alloc_strict ? {ENTRIES{1'b1}} : requester_row);
+    assign order_mask    = valid_q & (alloc_strict ? {ENTRIES{1'b1}} : requester_row);
 
-    assign busy_way0 = |same_way0;
-    assign busy_way1 = |same_way1;
-    assign same_row  = alloc_slot[5] ? same_way1 : same_way0;
-    assign order_row = alloc_slot[5] ? order_way1 : order_way0;
+    assign busy_way0 = (|earlier_way0) || (last_live && last_way0);
+    assign busy_way1 = (|earlier_way1) || (last_live && last_way1);
 
+    // both ways' rows are staged, and the way chosen late selects one of them a cycle later
+    logic               stage_clk;
+    logic [ENTRIES-1:0] stage_way0_q;
+    logic [ENTRIES-1:0] stage_way1_q;
+    logic [ENTRIES-1:0] stage_order_q;
+    logic [ENTRIES-1:0] stage_same;
+    logic [ENTRIES-1:0] stage_order;
+
+    clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (alloc_valid),
+        .test_enable (scan_enable),
+        .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+        stage_way0_q  <= same_way0;
+        stage_way1_q  <= same_way1;
+        stage_order_q <= order_mask;
+    end
+
+    assign stage_same  = last_way_q ? stage_way1_q : stage_way0_q;
+    assign stage_order = stage_order_q & ~stage_same;
+
+    // entry fields at allocation, dependency rows from the stage on the next edge
     for (genvar i = 0; i < ENTRIES; i++) begin : g_row
         logic               row_clk;
+        logic               matrix_clk;
         logic [ENTRIES-1:0] same_r;
         logic [ENTRIES-1:0] order_r;
         logic [5:0]         slot_r;
@@ -254,9 +283,14 @@ module tracker #(
             .gated_clk   (row_clk)
         );
 
+        clock_gate u_matrix_gate (
+            .clk         (clk),
+            .enable      (last_alloc_q[i]),
+            .test_enable (scan_enable),
+            .gated_clk   (matrix_clk)
+        );
+
         always_ff @(posedge row_clk) begin
-            same_r        <= same_row;
-            order_r       <= order_row;
             slot_r        <= alloc_slot;
             requester_r   <= alloc_requester;
             pasid_valid_r <= alloc_pasid_valid;
@@ -264,6 +298,11 @@ module tracker #(
             beats_r       <= alloc_beats_m1;
             extra_r       <= alloc_extra;
             credits_r     <= alloc_credits_m1;
+        end
+
+        always_ff @(posedge matrix_clk) begin
+            same_r  <= stage_same;
+            order_r <= stage_order;
         end
 
         assign same_q[i]        = same_r;
@@ -289,13 +328,26 @@ module tracker #(
     logic [ENTRIES-1:0] pick_q;
     logic               pick_valid_q;
 
+    // the entry allocated on the last edge is younger than every other, and its rows are still in the stage
+    logic               stage_blocked_same;
+    logic               stage_blocked_order;
+
+    assign stage_blocked_same  = |(stage_same & valid_q & ~last_alloc_q & ~issued_q);
+    assign stage_blocked_order = |(stage_order & valid_q & ~last_alloc_q);
+
+    // head is read only for issued entries, and a staged entry has not issued, so its stale row is harmless
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
-            older_valid[i]   = older[i] & valid_q;
-            same_live[i]     = same_q[i] & older_valid[i];
-            blocked_same[i]  = |(same_live[i] & ~issued_q);
-            blocked_order[i] = |(order_q[i] & older_valid[i]);
-            head[i]          = ~|same_live[i];
+            older_valid[i] = older[i] & valid_q;
+            same_live[i]   = same_q[i] & older_valid[i];
+            head[i]        = ~|same_live[i];
+            if (last_alloc_q[i]) begin
+                blocked_same[i]  = stage_blocked_same;
+                blocked_order[i] = stage_blocked_order;
+            end else begin
+                blocked_same[i]  = |(same_live[i] & ~issued_q);
+                blocked_order[i] = |(order_q[i] & older_valid[i]);
+            end
         end
     end
 
@@ -503,6 +555,13 @@ module tracker #(
     always_ff @(posedge clk) begin
         if (rst_n && reserve) begin
             assert (!used_q[free_index[EntryWidth-1:0]]);
+        end
+    end
+
+    // an entry whose rows are staged cannot have issued
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(|(last_alloc_q & issued_q)));
         end
     end
 
