@@ -8,7 +8,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 remove_buffers
 buffer_ports
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 global_connect
 

@@ -26,7 +26,9 @@ set top_strap_pitch 21.6
 
 # placement
 set tap_distance 25
-set place_density 0.62
+# the cells fill about 35% of the area beside the macros, and the tracker's matrices wire every
+# entry to every other, so they are spread rather than packed to a higher local density
+set place_density 0.45
 set max_placed_utilization 0.70
 set min_routing_layer M2
 set max_routing_layer M7
