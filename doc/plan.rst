@@ -88,10 +88,13 @@ ingress registers.
        rows are read; slot and requester compares over all entries are registered; the beat is
        in the buffer's write register
    * - E2
-     - tags compared with the claim ahead, slot chosen and claimed, dependency, age and header
-       rows written; the beat is written to the SRAM and the location table updated
+     - tags compared with the claim ahead, slot chosen and claimed; age and header rows written,
+       the dependency rows of both ways staged; the beat is written to the SRAM and the location
+       table updated
    * - E3
-     - oldest-ready pick registered; the allocation row of the stream state is written
+     - oldest-ready pick registered, the new entry taking its blocked bits from the stage; the
+       staged rows of the chosen way written into the matrix; the allocation row of the stream
+       state written
    * - E4
      - sequencer register: home and bank from the location table
    * - E5
@@ -182,7 +185,10 @@ The dependency matrix has a row and a column for each entry. At allocation, row 
 older allocated entries that it must wait for, less the column cleared in the same cycle. Bits
 for entries of the same slot clear when that entry issues; bits for entries of other slots
 (strict rows, and the mixed-PASID case of one requester) clear when that entry retires. An
-entry is ready when its row is zero. The age matrix gives the oldest ready entry. Column clear,
+entry is ready when its row is zero. The rows of a new entry are staged for one cycle, so that
+the late choice of the way selects a register and not the 2,304 row flip-flops, and while they
+are staged the entry's blocked bits come from the stage. The age matrix gives the oldest ready
+entry. Column clear,
 row reduction and the pick close in one cycle at 48 entries, so that a same-slot write can
 issue in the cycle after its predecessor.
 
