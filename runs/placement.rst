@@ -56,6 +56,42 @@ select out of the broadcast by writing the rows one edge later from a staging re
 the pick reading the staging register for an entry still there; the pick loop has over 400 ps
 of slack for that.
 
+Second fix
+----------
+
+RTL 4144bc5 stages both candidate rows at E2 and writes the chosen way's rows into the matrix
+at E3, so the way choice loads one flip-flop. An entry whose rows are still staged takes its
+blocked bits from the stage, which keeps it pickable at E3. The placement of run trial2 was made
+on this RTL before two comments changed::
+
+    placed: setup ss WNS -25.6 ps TNS -307.5 ps, hold ss 6.9 ps, hold ff -13.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - a1a2f06
+     - 4144bc5
+   * - WNS, ps
+     - -87.6
+     - -25.6
+   * - TNS, ns
+     - -85.4
+     - -0.31
+   * - row registers, worst slack
+     - -87.6 ps
+     - +479.6 ps
+   * - logic cells
+     - 46,920
+     - 49,017
+
+The row paths now have +480 ps. The 27 failing endpoints are the enables of the tracker's
+registered compares, from the ingress header through decode and the credit check to the
+reservation (-25.6 ps), and the payload buffer's home register (-12.4 ps). This path family
+moves by about 50 ps between placements and stands within the plan's 5% of the period, so it
+was left to repair after the clock tree. Loading the compare registers every cycle, or behind
+one clock gate, would take 144 enable loads off it if it needs more.
+
 The placement picture (``placed_a1a2f06.png``) shows the payload row on the north edge, the
 tracker in the centre of the south half and the aligner and skid registers in the east strip.
 The density and congestion maps of the east strip (finding R9) were not yet saved.

@@ -23,6 +23,11 @@ left out (``make synth``, report ``synth_units.txt``).
      - 46,920
      - 24,640
      - 13,939
+   * - 4144bc5, rows staged one edge
+     - 48
+     - 49,017
+     - 26,763
+     - 14,079
    * - a1a2f06 with the default changed to 49, in a scratch copy
      - 49
      - 51,231
@@ -33,3 +38,7 @@ At 48 entries the count is 1,080 cells under the plan's figure, and at 49 it is 
 so the tracker keeps the planned 48 entries. The step of 4,300 cells for one entry is far more
 than the matrices' growth of about 300 flip-flops; its cause was not studied, since 48 is the
 nearer value either way. The 49-entry netlist was not placed or simulated.
+
+After the staging register of 4144bc5 the count at 48 entries is 49,017, 1,017 over the plan's
+figure. A 47-entry build was not synthesized, so it is not known whether it would come nearer;
+the 49-entry step suggests that one entry can move the count by more than the quadratic growth.

@@ -10,4 +10,5 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | place-2 | 55daef1 with early edits | detailed placement | -237.8 | -622.1 | -12.9 (FF) | | | 9,058 | [placement.rst](placement.rst) |
 | trial-a1a2f06 | a1a2f06 | detailed placement | -87.6 | -85.4 | -14.7 (FF) | | | 9,147 | [placement.rst](placement.rst) |
 | trial-a1a2f06 | a1a2f06 | clock tree and repair | -182.5 | -185.1 | +7.8 (FF) | | | 10,598 | [placement.rst](placement.rst) |
+| trial2-4144bc5 | 4144bc5 (comments aside) | detailed placement | -25.6 | -0.3 | -13.9 (FF) | | | 9,447 | [placement.rst](placement.rst) |
 | size-49 | a1a2f06, 49 entries | synthesis | | | | | | 8,122 | [sizing.rst](sizing.rst) |
