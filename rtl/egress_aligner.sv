@@ -42,13 +42,15 @@ module egress_aligner (
 
     always_comb begin
         for (int p = 0; p < 16; p++) begin
-            rotated[p*32 +: 32] = read_data[32 * int'(4'(p - int'(beat_offset))) +: 32];
+            // the lane index wraps by masking: a size cast of a signed difference stays signed, and
+            // Yosys then reads lanes 8 to 15 out of range where Verilator does not
+            rotated[p*32 +: 32] = read_data[32 * ((p - int'(beat_offset)) & 15) +: 32];
         end
     end
 
     always_comb begin
         for (int p = 0; p < 16; p++) begin
-            merged[p*32 +: 32] = (4'(p) >= beat_offset) ? rotated[p*32 +: 32] : previous_q[p*32 +: 32];
+            merged[p*32 +: 32] = (p >= int'(beat_offset)) ? rotated[p*32 +: 32] : previous_q[p*32 +: 32];
         end
     end
 
