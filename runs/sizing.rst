@@ -28,6 +28,11 @@ left out (``make synth``, report ``synth_units.txt``).
      - 49,017
      - 26,763
      - 14,079
+   * - 904cf1a, aligner lane index fixed
+     - 48
+     - 50,995
+     -
+     - 14,079
    * - a1a2f06 with the default changed to 49, in a scratch copy
      - 49
      - 51,231
@@ -42,3 +47,8 @@ nearer value either way. The 49-entry netlist was not placed or simulated.
 After the staging register of 4144bc5 the count at 48 entries is 49,017, 1,017 over the plan's
 figure. A 47-entry build was not synthesized, so it is not known whether it would come nearer;
 the 49-entry step suggests that one entry can move the count by more than the quadratic growth.
+
+The aligner fix of 904cf1a restored the upper half of the rotation that synthesis had tied to
+0, and the count rose to 50,995, 2,995 over the plan's figure. Builds at 46 and 47 entries were
+not run in this session, so the choice of ``TRACKER_ENTRIES`` against the plan's 48,000 cells is
+still open.
