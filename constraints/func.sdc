@@ -53,11 +53,14 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # both resets are asserted asynchronously and released through a reset_sync in each clock
-# domain, so they are bounded to one core_clk period and have no hold check
-set_input_delay {*}$core 0 [get_ports rst_n]
+# domain, so they are bounded to one core_clk period and have no hold check. Their delay counts
+# from the pin, not from the mean clock arrival: no register in the block launches them, and the
+# internal reset forces the valids and credits low in the cycle in which the pin falls, within
+# the output budget
+set_input_delay -clock core_clk 0 [get_ports rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+set_input_delay -clock apb_clk 0 [get_ports presetn]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
