@@ -5,8 +5,8 @@ ROOT  := $(CURDIR)
 BUILD := build
 NAME  := doris_ido
 
-.PHONY: all check model flow signoff clean
-all: flow
+.PHONY: all model signoff clean
+all: place
 
 # the flow defines the stage folders that the later fragments use
 include mk/flow.mk $(filter-out mk/flow.mk,$(sort $(wildcard mk/*.mk)))

@@ -27,3 +27,9 @@ ci-early: ci-flow-place-done
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
+
+# the whole sign-off: every stage from a clean checkout to GDS, the command, then the project's own scripts
+signoff: $(FLOW_OUT)/final.gds
+	signoff run signoff/$(NAME).toml --out $(BUILD)/signoff_full
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_OUT)/final.odb
+	$(MAKE) --no-print-directory xcheck

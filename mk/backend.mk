@@ -1,0 +1,86 @@
+# backend: clock tree, routing, fill, ECO, GDS, hand-off views and the full sign-off run
+
+BACKEND_COMMON := flow/backend.tcl $(STAGE_COMMON) $(CONSTRAINTS)
+HANDOFF_OUT := $(BUILD)/handoff
+KIT_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+EXTRACT = EXTRACT_STAGE=$(1) $(call OPENROAD_STAGE,extract)
+
+.PHONY: cts route fill eco final gds layout-image handoff signoff-run signoff-backend
+
+# clock tree, then setup and hold repair on the propagated clocks
+cts: $(FLOW_OUT)/cts.odb
+$(FLOW_OUT)/cts.key: $(FLOW_OUT)/placed.odb FORCE
+	@$(STAGE_KEY) $@ $(FLOW_OUT)/placed.odb flow/cts.tcl $(BACKEND_COMMON)
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.key
+	$(call run_stage,cts,$(call OPENROAD_STAGE,cts))
+	$(NO_256X256) $@
+
+# global route and repair on its parasitics, then detailed route
+route: $(FLOW_OUT)/routed.odb
+$(FLOW_OUT)/global_route.key: $(FLOW_OUT)/cts.odb FORCE
+	@$(STAGE_KEY) $@ $(FLOW_OUT)/cts.odb flow/global_route.tcl $(BACKEND_COMMON)
+$(FLOW_OUT)/global_route.odb: $(FLOW_OUT)/global_route.key
+	$(call run_stage,global_route,$(call OPENROAD_STAGE,global_route))
+
+$(FLOW_OUT)/routed.key: $(FLOW_OUT)/global_route.odb FORCE
+	@$(STAGE_KEY) $@ $(FLOW_OUT)/global_route.odb flow/detail_route.tcl flow/backend.tcl $(STAGE_COMMON)
+$(FLOW_OUT)/routed.odb: $(FLOW_OUT)/routed.key
+	$(call run_stage,detail_route,$(call OPENROAD_STAGE,detail_route))
+
+fill: $(FLOW_OUT)/filled.odb
+$(FLOW_OUT)/filled.key: $(FLOW_OUT)/routed.odb FORCE
+	@$(STAGE_KEY) $@ $(FLOW_OUT)/routed.odb flow/fill.tcl flow/backend.tcl $(STAGE_COMMON)
+$(FLOW_OUT)/filled.odb: $(FLOW_OUT)/filled.key
+	$(call run_stage,fill,$(call OPENROAD_STAGE,fill))
+
+# ECO on the extracted routed database: the final database and its DEF
+eco: $(FLOW_OUT)/final.odb
+$(FLOW_OUT)/filled.spef: $(FLOW_OUT)/filled.odb flow/extract.tcl
+	$(call run_stage,extract_filled,$(call EXTRACT,filled))
+$(FLOW_OUT)/final.key: $(FLOW_OUT)/filled.odb $(FLOW_OUT)/filled.spef FORCE
+	@$(STAGE_KEY) $@ $(FLOW_OUT)/filled.odb $(FLOW_OUT)/filled.spef flow/eco.tcl $(BACKEND_COMMON)
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.key
+	$(call run_stage,eco,$(call OPENROAD_STAGE,eco))
+	$(NO_256X256) $@
+
+# timing, clock and electrical reports on the final extracted layout
+final: $(FLOW_OUT)/reports/final.txt
+$(FLOW_OUT)/final.spef: $(FLOW_OUT)/final.odb flow/extract.tcl
+	$(call run_stage,extract_final,$(call EXTRACT,final))
+$(FLOW_OUT)/reports/final.txt: $(FLOW_OUT)/final.spef flow/final.tcl $(BACKEND_COMMON)
+	$(call run_stage,final,$(call OPENROAD_STAGE,final))
+
+# GDS through the platform's layer map, cells kept as instances; the fakeram and fakeregfile
+# macros ship no layout and stay empty
+gds: $(FLOW_OUT)/final.gds
+$(FLOW_OUT)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(FLOW_OUT)/macros.mk
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(KIT_LEFS) --reference-dir $(FLOW_OUT)
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb $(FLOW_OUT)/klayout.lyt
+	$(call run_stage,gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(NAME) \
+	  -rd in_def=$(FLOW_OUT)/final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+layout-image: $(BUILD)/doris_ido_layout.png
+$(BUILD)/doris_ido_layout.png: $(FLOW_OUT)/final.odb
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_OUT)/final.def $@ $(TECH_LEF) $(KIT_LEFS)
+
+# hand-off views: abstract, a timing model and parasitics per corner, netlist, constraints, GDS
+handoff: $(HANDOFF_OUT)/doris_ido_ss.lib $(HANDOFF_OUT)/doris_ido_ff.lib $(FLOW_OUT)/final.gds
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW_OUT)/final.gds $(HANDOFF_OUT)/
+$(HANDOFF_OUT)/doris_ido_%.lib: $(FLOW_OUT)/final.spef flow/handoff.tcl
+	@mkdir -p $(HANDOFF_OUT)
+	$(call run_stage,handoff_$*,HANDOFF_CORNER=$* HANDOFF_OUT=$(abspath $(HANDOFF_OUT)) \
+	  $(call OPENROAD_STAGE,handoff))
+
+# the full run takes hours: it is started detached, and its log and report stay in the build
+SIGNOFF_FULL := $(BUILD)/signoff_full
+signoff-run: $(FLOW_OUT)/final.gds
+	@mkdir -p $(SIGNOFF_FULL)
+	setsid nohup signoff run signoff/$(NAME).toml --out $(SIGNOFF_FULL) > $(SIGNOFF_FULL).log 2>&1 < /dev/null & \
+	  echo "signoff running as process $$!, log in $(SIGNOFF_FULL).log, report in $(SIGNOFF_FULL)/report.json"
+
+signoff-backend: $(FLOW_OUT)/final.odb
+	signoff run signoff/$(NAME).toml --only timing,layout --out $(BUILD)/signoff_backend
