@@ -10,5 +10,10 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | place-2 | 55daef1 with early edits | detailed placement | -237.8 | -622.1 | -12.9 (FF) | | | 9,058 | [placement.rst](placement.rst) |
 | trial-a1a2f06 | a1a2f06 | detailed placement | -87.6 | -85.4 | -14.7 (FF) | | | 9,147 | [placement.rst](placement.rst) |
 | trial-a1a2f06 | a1a2f06 | clock tree and repair | -182.5 | -185.1 | +7.8 (FF) | | | 10,598 | [placement.rst](placement.rst) |
+| trial-a1a2f06 | a1a2f06 | global route, stopped | | | | overflow after 21 iterations | | | [clock_tree.rst](clock_tree.rst) |
 | trial2-4144bc5 | 4144bc5 (comments aside) | detailed placement | -25.6 | -0.3 | -13.9 (FF) | | | 9,447 | [placement.rst](placement.rst) |
+| r1 | 4144bc5 | detailed placement | -23.8 | -0.07 | -14.0 (FF) | | | 9,756 | [clock_tree.rst](clock_tree.rst) |
+| r1 | 4144bc5 | clock tree and repair | -220.3 (reset path), +3.5 core_clk | -1.5 | +1.3 (FF) | | | 11,110 | [clock_tree.rst](clock_tree.rst) |
+| r1 | 4144bc5 | global route, stopped | | | | overflow after 6 iterations | | | [clock_tree.rst](clock_tree.rst) |
+| r2 | 904cf1a | synthesis, gate simulation | | | | | | 8,119 | [sizing.rst](sizing.rst) |
 | size-49 | a1a2f06, 49 entries | synthesis | | | | | | 8,122 | [sizing.rst](sizing.rst) |
