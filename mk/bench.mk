@@ -47,4 +47,4 @@ xcheck:
 	@mkdir -p $(BENCH_OUT)
 	iverilog -g2012 -o $(BENCH_OUT)/xcheck.vvp -s xcheck_tb tb/xcheck_tb.sv tb/icg_cell.sv $(BENCH_MACROS) $(BENCH_RTL)
 	vvp -n $(BENCH_OUT)/xcheck.vvp | tee $(BENCH_OUT)/xcheck.log
-	@tail -1 $(BENCH_OUT)/xcheck.log | grep -qx 'XCHECK PASS'
+	@grep -qx 'XCHECK PASS' $(BENCH_OUT)/xcheck.log

@@ -1,10 +1,10 @@
 # ci: sign-off of function, the flow through global placement, the early sign-off and the floorplan check
 
 CI_OUT := $(BUILD)/ci
-CI_STEPS := tools lock-bench flow-place early floorplan
+CI_STEPS := tools lock-bench xcheck flow-place early floorplan
 CI_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-tools ci-lock-bench ci-early ci-floorplan
+.PHONY: ci ci-tools ci-lock-bench ci-xcheck ci-early ci-floorplan
 
 ci:
 	@mkdir -p $(CI_OUT); passed=0; failed=0; \
@@ -32,4 +32,7 @@ ci-floorplan:
 signoff: $(FLOW_OUT)/final.gds
 	signoff run signoff/$(NAME).toml --out $(BUILD)/signoff_full
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_OUT)/final.odb
+	$(MAKE) --no-print-directory xcheck
+
+ci-xcheck:
 	$(MAKE) --no-print-directory xcheck

@@ -116,7 +116,8 @@ module axi_egress (
 
     assign w_data   = w_out_q[511:0];
     assign w_strobe = w_out_q[575:512];
-    assign w_last   = w_out_q[576];
+    // the output register has no reset, so wlast is qualified to be known from reset on
+    assign w_last   = w_out_q[576] && w_valid_q;
     assign w_valid  = w_valid_q;
 
     // write address output and skid registers
