@@ -4,7 +4,9 @@ Doris-IDO design review
 The plan was reviewed twice by reading it against the statement of work, working concrete
 cases through it. Each finding below gives the failing case, its severity, the fix now in the
 plan or the reason for none, and the test or run that covers it. Test names are runs of the
-top-level testbench (``+test=NAME``); model names are the Murphi models run by ``make model``.
+top-level testbench (``+test=NAME``); the pipeline and messages models are the Murphi models
+run by ``make model``, whose faulty variants (``make model-faults``) show the failing cases of
+R1 to R4.
 
 First review
 ------------
@@ -73,7 +75,8 @@ First review
      - The east strip is too small for the aligner and the W skid.
      - medium
      - The payload row starts about 10 um from the west edge, leaving about 39 um at the east.
-     - placement run, density and congestion maps in runs/
+     - placement run r1 and its picture in runs/; the east strip's density and congestion
+       maps are not yet saved
    * - R10
      - Retirement data had no storage and no cell budget.
      - medium

@@ -4,44 +4,60 @@ Doris-IDO is the inbound ID-based-ordering posted-write block of one x16 Gen4 PC
 It takes posted memory-write TLPs from the PCIe controller, keeps each stream's writes (requester
 ID and PASID) in order, lets writes of different streams pass each other, and writes them to the
 I/O fabric over AXI4, one 64-byte beat a cycle in each direction. It is one flat level on ASAP7
-at 800 MHz: about 47,000 logic cells, a 48-entry write tracker with dependency and age
+at 800 MHz: about 51,000 logic cells, a 48-entry write tracker with dependency and age
 matrices, and 14 SRAM macros, of which eight fakeram_256x128 form the 32 KB payload buffer.
 
-![placed layout](runs/placed_a1a2f06.png)
+![placed layout of run r1](runs/placed_r1.png)
 
-The design is **not signed off**. See "Closed and open" below.
+The picture is the detailed placement of run r1: the payload row on the north edge as four
+slices, the small macros on the south edge, the tracker spread over the south half and the
+aligner and skid registers in the east strip.
+
+The design is **not signed off**: it has been placed and its clock tree built, but global
+routing has not yet converged, so there is no routed database, GDS or whole sign-off run.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/README.md`, on RTL commit a1a2f06 unless the row
-says otherwise.
+Figures come from the runs in `runs/README.md`. Function figures are from commit 8f44fb2;
+layout figures are from run r1 on commit 4144bc5, whose RTL differs from 8f44fb2 in the
+aligner's lane index and the qualified `axi_wlast` (runs/sizing.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS | SS WNS -87.6 ps after placement, -182.5 ps after the clock tree | trial-a1a2f06 |
-| idle issue latency | at most 12 cycles | 9 cycles | bench, workload |
-| 64-byte line rate | 100% | 100% | bench, workload |
-| 256-byte line rate | 100% | 100% | bench, workload |
-| standard cells | about 48,000 (ceiling 96,000) | 46,920 logic cells, 50,981 in all after synthesis | synthesis, a1a2f06 |
-| SLVT share | at most 35% of instances | 17.0% after placement (55daef1 placement) | placement |
-| utilization | 52% at the start | 52.0% from the synthesized area; 55.8% after placement | placement |
-| no 256x256 macro | none in any netlist | none (checked after every stage) | every stage |
-| IR drop | 3% per rail | not measured yet | |
-| hold at SS and FF | met | +24.0 ps SS, +7.8 ps FF after the clock tree (ideal parasitics) | trial-a1a2f06 |
+| core clock | 800 MHz (1.25 ns) at SS | placed WNS -23.8 ps; after the clock tree +3.5 ps on core_clk paths, -220 ps on a reset path since re-constrained | r1 |
+| hold at SS and FF | met | +14.7 ps SS, +1.3 ps FF after the clock tree, placement parasitics | r1 |
+| idle issue latency | at most 12 cycles | 9 cycles | bench, workload, 8f44fb2 |
+| 64-byte line rate | 100% | 100% | bench, workload, 8f44fb2 |
+| 256-byte line rate | 100% | 100% | bench, workload, 8f44fb2 |
+| standard cells | about 48,000 (ceiling 96,000) | 50,995 logic cells after synthesis; 70,499 cells after the clock tree and hold repair | r2, r1 |
+| SLVT share | at most 35% of instances | 11.9% after the clock tree | r1 |
+| utilization | 52% at the start | 52% from the synthesized area; 60.1% after the clock tree | r1 |
+| signals on M1 to M7, power on M8 and M9 | | set in the flow; not yet routed | |
+| port-register skew | 5% of the period or 30 ps of the mean | within 20 ps of the mean at SS and FF | r1 |
+| no 256x256 macro | none in any netlist | none, checked after every stage | every stage |
+| static IR drop | 3% per rail | not measured | |
 
 ## Closed and open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the Murphi models of the messages
-and of the pipelines (`make model`), the Python reference model, the RTL of every unit at full
-size, the testbench (ten runs, all passing, with the three workload figures), line coverage and
-branch coverage (signoff `coverage` passes), the flow through detailed placement with scan and
-its CI checks, and the early sign-off on the placed database (SIGNOFF PARTIAL, nothing failed).
+Closed: the specification (doc/plan.rst, doc/interface.rst, doc/integration.rst), the review
+table (doc/design_review.rst), the Murphi models of the messages and of the pipelines
+(`make model`), the Python reference model, the RTL of every unit at full size, the testbench
+(ten runs, all passing, with the three workload figures), signoff's `design`, `bench`,
+`coverage` and `mutants` checks (29 of 30 drawn mutants caught), gate simulation of the
+synthesized netlist of 904cf1a (every run from every start), the four-state Icarus run in which no control
+output is unknown after reset (`make xcheck`, in CI; it failed on `axi_wlast` before commit 8f44fb2), the flow through detailed placement with
+scan and its CI checks, and the early sign-off on the placed database.
 
-Open, each listed with its figure in `signoff/pending` or `tb/pending`:
-- setup timing at SS: the allocation row broadcast in the tracker misses by about 90 ps after
-  placement; an RTL change that moves the broadcast behind a register is planned;
-- mutants: 25 of 30 caught (bar 26 of 30);
-- routing, GDS and the whole sign-off run have not yet been completed;
+Open, listed with their figures in `signoff/pending`:
+- global routing after the clock tree has not converged; routing, fill, ECO, GDS, extraction
+  and the whole sign-off run have not been made, so every check that needs the routed
+  database is open;
+- the clock tree has not been rebuilt on the corrected reset constraint, and its root pin's
+  slew (143 ps at SS) has not been measured at the typical corner;
+- hold repair inserted 7,656 buffers, which the scan stitching order should reduce;
+- `TRACKER_ENTRIES` stays 48 at 50,995 logic cells; 46 and 47 entries have not been tried;
+- the project's own scripts for the scan shift simulation, SLVT share, utilization and port
+  skew at the final layout, and the clock-slew measurement, are not written yet;
 - the RTL is not frozen, so the outline still follows the synthesized area.
 
 ## Use
