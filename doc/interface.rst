@@ -6,7 +6,7 @@ the writes of each stream in order, lets writes of different streams pass each o
 writes them to the I/O fabric over AXI4. This manual gives what is seen at the ports and in
 the registers. The internal stages, budgets and floorplan are in the Doris-IDO plan.
 
-The block has one parameter, ``TRACKER_ENTRIES`` (48; legal values 32 to 64). It sets the
+The block has one parameter, ``TRACKER_ENTRIES`` (45; legal values 32 to 64). It sets the
 number of writes in flight and the credits that the block advertises. Software reads it from
 the CONFIG register.
 

@@ -186,26 +186,32 @@ older allocated entries that it must wait for, less the column cleared in the sa
 for entries of the same slot clear when that entry issues; bits for entries of other slots
 (strict rows, and the mixed-PASID case of one requester) clear when that entry retires. An
 entry is ready when its row is zero. The rows of a new entry are staged for one cycle, so that
-the late choice of the way selects a register and not the 2,304 row flip-flops, and while they
+the late choice of the way selects a register and not the matrix's row flip-flops, and while they
 are staged the entry's blocked bits come from the stage. The age matrix gives the oldest ready
-entry. Column clear,
-row reduction and the pick close in one cycle at 48 entries, so that a same-slot write can
-issue in the cycle after its predecessor.
+entry. Column clear, row reduction and the pick close in one cycle at up to 48 entries, so
+that a same-slot write can issue in the cycle after its predecessor.
+
+Tracker size
+------------
+
+``TRACKER_ENTRIES`` is set against the planned 48,000 logic cells at synthesis. The block has
+45 entries: synthesis gave 48,305 logic cells at 45, 47,525 at 46, 49,950 at 47 and 50,995 at
+48 (run records, sizing). The counts do not rise evenly with the entry count (46 entries gave
+fewer cells than 45), and 45 is the nearest to the plan's figure.
 
 Line rate
 ---------
 
 A 64-byte write holds its credits from its arrival until they are seen again by the
-controller: 9 cycles to the AXI output, the fabric's 30 cycles after WLAST, 3 cycles to capture
-the response, retire and register the credit, and 1 cycle for the controller to use it, 14
-cycles beside the fabric's in all, so 44 cycles against 48 entries, and writes of one beat a
-cycle never run out of credit. Measured on the RTL, 64-byte writes keep full rate up to a
-fabric latency of 34 cycles. For 256-byte writes, one every 4 cycles, a write holds its
-credits for about 3 + 9 + 3 + 160 + 3 + 1 = 179 cycles, which is 45 writes in flight against
-48. The response latencies scale with
-``TRACKER_ENTRIES`` (30 x ``TRACKER_ENTRIES`` / 48 and 160 x ``TRACKER_ENTRIES`` / 48 cycles,
-rounded down). The 14 cycles beside the fabric do not scale, so at 32 entries 64-byte writes
-reach only 94% with a 20-cycle fabric; the rule holds at 48 and 64 entries. Both figures are
+controller: 9 cycles to the AXI output, the fabric's latency after WLAST, 3 cycles to capture
+the response, retire and register the credit, and 1 cycle for the controller to use it, so 14
+cycles beside the fabric's. The fabric's latency for the rate figure scales with the entry
+count, 30 x ``TRACKER_ENTRIES`` / 48 and 160 x ``TRACKER_ENTRIES`` / 48 cycles rounded down,
+which is 28 and 150 cycles at 45 entries. 64-byte writes, one a cycle, then hold 28 + 14 = 42
+credits against 45. For 256-byte writes, one every 4 cycles, a write holds its credits for
+about 3 + 9 + 3 + 150 + 3 + 1 = 169 cycles, which is 43 writes in flight against 45. The 14
+cycles beside the fabric do not scale, so at 32 entries 64-byte writes reach only 94% with a
+20-cycle fabric; the rule holds from 45 entries up. Both figures are
 defined on 64-byte-aligned writes with the IDO attribute set.
 A write at a DW offset leaves as one more W beat than it arrived with, so offset traffic runs at
 50% (64-byte) and 80% (256-byte) of line rate.

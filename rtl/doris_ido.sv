@@ -1,5 +1,5 @@
 module doris_ido #(
-    parameter int TRACKER_ENTRIES = 48
+    parameter int TRACKER_ENTRIES = 45
 ) (
     // core clock and reset
     input  logic         clk,

@@ -49,6 +49,35 @@ figure. A 47-entry build was not synthesized, so it is not known whether it woul
 the 49-entry step suggests that one entry can move the count by more than the quadratic growth.
 
 The aligner fix of 904cf1a restored the upper half of the rotation that synthesis had tied to
-0, and the count rose to 50,995, 2,995 over the plan's figure. Builds at 46 and 47 entries were
-not run in this session, so the choice of ``TRACKER_ENTRIES`` against the plan's 48,000 cells is
-still open.
+0, and the count at 48 entries rose to 50,995, 2,995 over the plan's figure. Commit 8f44fb2
+was then synthesized at 45, 46 and 47 entries, each in a scratch copy with only the default
+changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entries
+     - logic cells
+     - of which tracker
+     - flip-flops
+   * - 45
+     - 48,305
+     - 24,129
+     - 13,212
+   * - 46
+     - 47,525
+     - 23,341
+     - 13,496
+   * - 47
+     - 49,950
+     - 25,867
+     - 13,785
+   * - 48
+     - 50,995
+     -
+     - 14,079
+
+45 entries come nearest the plan's 48,000 (305 over; 46 is 475 under), so the default is now
+45. The counts are not monotonic: 46 entries gave fewer cells than 45, from the mapping of the
+tracker's logic rather than its flip-flops, which rise by about 280 an entry. Only the 45-entry
+netlist was placed (run r3).
