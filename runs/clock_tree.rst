@@ -45,8 +45,24 @@ overflow after 21 of 50 iterations, about two minutes each, and was stopped. Wit
 spread to 0.45 (r1), it was still in overflow iterations after 6 and was stopped to free the
 machine for CI. The overflow sits in the tracker's matrices on the horizontal layers, where
 the platform's 0.25 track reduction leaves too little; the later settings keep M4 and M6 nearly
-whole (``route_adjustments`` in ``flow/backend.tcl``), which has not yet been run to the end on
-r1's placement. The congestion map was not saved.
+whole (``route_adjustments`` in ``flow/backend.tcl``: 0.2 on M2 and M3, 0.05 on M4 and M6,
+0.1 on M5 and M7).
+
+With those settings, global routing of the clock-tree database of run place-2 (the earliest
+placement, which still had the -238 ps row paths) converged with no overflow at 26.5% of the
+tracks::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              744539        263162           35.35%             0 /  0 /  0
+    M4              908193        310270           34.16%             0 /  0 /  0
+    M6              852055        275952           32.39%             0 /  0 /  0
+    Total          5274780       1397812           26.50%             0 /  0 /  0
+    global_route: setup ss WNS -250.0 ps TNS -793812.7 ps, hold ss 28.6 ps, hold ff 5.9 ps
+
+Detailed routing of that database was started; its first iteration stood at 80% with 60,396
+violations after 27 minutes and about 25 GB, and it had not finished when this record was
+written. The settings have not yet been run on r1's or a later placement, and the congestion
+map was not saved.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Doris-IDO is the inbound ID-based-ordering posted-write block of one x16 Gen4 PC
 It takes posted memory-write TLPs from the PCIe controller, keeps each stream's writes (requester
 ID and PASID) in order, lets writes of different streams pass each other, and writes them to the
 I/O fabric over AXI4, one 64-byte beat a cycle in each direction. It is one flat level on ASAP7
-at 800 MHz: about 51,000 logic cells, a 48-entry write tracker with dependency and age
+at 800 MHz: about 48,000 logic cells, a 45-entry write tracker with dependency and age
 matrices, and 14 SRAM macros, of which eight fakeram_256x128 form the 32 KB payload buffer.
 
 ![placed layout of run r1](runs/placed_r1.png)
@@ -18,18 +18,18 @@ routing has not yet converged, so there is no routed database, GDS or whole sign
 
 ## Targets and results
 
-Figures come from the runs in `runs/README.md`. Function figures are from commit 8f44fb2;
-layout figures are from run r1 on commit 4144bc5, whose RTL differs from 8f44fb2 in the
-aligner's lane index and the qualified `axi_wlast` (runs/sizing.rst).
+Figures come from the runs in `runs/README.md`. Function figures are from commit 9304527 (45
+tracker entries). Clock-tree figures are from run r1 on commit 4144bc5, which had 48 entries
+and differs from 9304527 also in the aligner's lane index and the qualified `axi_wlast`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 800 MHz (1.25 ns) at SS | placed WNS -23.8 ps; after the clock tree +3.5 ps on core_clk paths, -220 ps on a reset path since re-constrained | r1 |
 | hold at SS and FF | met | +14.7 ps SS, +1.3 ps FF after the clock tree, placement parasitics | r1 |
-| idle issue latency | at most 12 cycles | 9 cycles | bench, workload, 8f44fb2 |
-| 64-byte line rate | 100% | 100% | bench, workload, 8f44fb2 |
-| 256-byte line rate | 100% | 100% | bench, workload, 8f44fb2 |
-| standard cells | about 48,000 (ceiling 96,000) | 50,995 logic cells after synthesis; 70,499 cells after the clock tree and hold repair | r2, r1 |
+| idle issue latency | at most 12 cycles | 9 cycles | bench, workload, 9304527 |
+| 64-byte line rate | 100% | 100% | bench, workload, 9304527 |
+| 256-byte line rate | 100% | 100% | bench, workload, 9304527 |
+| standard cells | about 48,000 (ceiling 96,000) | 48,305 logic cells after synthesis at 45 entries; 70,499 cells after the clock tree and hold repair at 48 entries | t45, r1 |
 | SLVT share | at most 35% of instances | 11.9% after the clock tree | r1 |
 | utilization | 52% at the start | 52% from the synthesized area; 60.1% after the clock tree | r1 |
 | signals on M1 to M7, power on M8 and M9 | | set in the flow; not yet routed | |
@@ -43,7 +43,7 @@ Closed: the specification (doc/plan.rst, doc/interface.rst, doc/integration.rst)
 table (doc/design_review.rst), the Murphi models of the messages and of the pipelines
 (`make model`), the Python reference model, the RTL of every unit at full size, the testbench
 (ten runs, all passing, with the three workload figures), signoff's `design`, `bench`,
-`coverage` and `mutants` checks (29 of 30 drawn mutants caught), gate simulation of the
+`coverage` and `mutants` checks (28 of 30 drawn mutants caught at 45 entries, 29 of 30 at 48), gate simulation of the
 synthesized netlist of 904cf1a (every run from every start), the four-state Icarus run in which no control
 output is unknown after reset (`make xcheck`, in CI; it failed on `axi_wlast` before commit 8f44fb2), the flow through detailed placement with
 scan and its CI checks, and the early sign-off on the placed database.
@@ -55,7 +55,10 @@ Open, listed with their figures in `signoff/pending`:
 - the clock tree has not been rebuilt on the corrected reset constraint, and its root pin's
   slew (143 ps at SS) has not been measured at the typical corner;
 - hold repair inserted 7,656 buffers, which the scan stitching order should reduce;
-- `TRACKER_ENTRIES` stays 48 at 50,995 logic cells; 46 and 47 entries have not been tried;
+- two drawn mutants survive: a reset synchronizer that releases one edge early, which no port
+  shows, and, at 45 entries only, a head-of-slot term of one entry pair in the tracker, which
+  still wants a test;
+- the clock tree and later stages have not been run at 45 entries;
 - the project's own scripts for the scan shift simulation, SLVT share, utilization and port
   skew at the final layout, and the clock-slew measurement, are not written yet;
 - the RTL is not frozen, so the outline still follows the synthesized area.
