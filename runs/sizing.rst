@@ -81,3 +81,18 @@ changed:
 45. The counts are not monotonic: 46 entries gave fewer cells than 45, from the mapping of the
 tracker's logic rather than its flip-flops, which rise by about 280 an entry. Only the 45-entry
 netlist was placed (run r3).
+
+Placement at 45 entries
+-----------------------
+
+Run t45 placed the 45-entry netlist with the same flow as r1 (density 0.45)::
+
+    placed: setup ss WNS -115.6 ps TNS -484.9 ps, hold ss 8.5 ps, hold ff -13.9 ps
+    -115.6  20  u_tracker/valid_q[35] -> u_tracker/pick_valid/D
+     -61.0  20  u_tracker/valid_q[35] -> u_tracker/pick_q[27]/D
+
+The worst paths are now the issue loop's oldest-ready pick, which had +3.9 ps after r1's clock
+tree at 48 entries and is longer here because the tracker is spread over the south half. Two
+changes are planned and not yet made: ``pick_valid`` taken from the OR of the ready vector,
+which equals the OR of the picked vector and skips the age reduction, and a region that keeps
+the tracker's matrices and pick together at a higher density than the rest of the block.

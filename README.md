@@ -24,7 +24,7 @@ and differs from 9304527 also in the aligner's lane index and the qualified `axi
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS | placed WNS -23.8 ps; after the clock tree +3.5 ps on core_clk paths, -220 ps on a reset path since re-constrained | r1 |
+| core clock | 800 MHz (1.25 ns) at SS | placed WNS -115.6 ps at 45 entries (t45); at 48 entries placed -23.8 ps, and after the clock tree +3.5 ps on core_clk paths, -220 ps on a reset path since re-constrained (r1) | t45, r1 |
 | hold at SS and FF | met | +14.7 ps SS, +1.3 ps FF after the clock tree, placement parasitics | r1 |
 | idle issue latency | at most 12 cycles | 9 cycles | bench, workload, 9304527 |
 | 64-byte line rate | 100% | 100% | bench, workload, 9304527 |
@@ -58,7 +58,9 @@ Open, listed with their figures in `signoff/pending`:
 - two drawn mutants survive: a reset synchronizer that releases one edge early, which no port
   shows, and, at 45 entries only, a head-of-slot term of one entry pair in the tracker, which
   still wants a test;
-- the clock tree and later stages have not been run at 45 entries;
+- at 45 entries the placed design misses by 115.6 ps in the tracker's oldest-ready pick; the
+  planned fixes are in runs/sizing.rst, and the clock tree and later stages have not been run
+  at 45 entries;
 - the project's own scripts for the scan shift simulation, SLVT share, utilization and port
   skew at the final layout, and the clock-slew measurement, are not written yet;
 - the RTL is not frozen, so the outline still follows the synthesized area.

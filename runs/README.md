@@ -16,4 +16,5 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | r1 | 4144bc5 | clock tree and repair | -220.3 (reset path), +3.5 core_clk | -1.5 | +1.3 (FF) | | | 11,110 | [clock_tree.rst](clock_tree.rst) |
 | r1 | 4144bc5 | global route, stopped | | | | overflow after 6 iterations | | | [clock_tree.rst](clock_tree.rst) |
 | r2 | 904cf1a | synthesis, gate simulation | | | | | | 8,119 | [sizing.rst](sizing.rst) |
+| t45 | 9304527 (45 entries) | detailed placement | -115.6 | -0.48 | -13.9 (FF) | | | 9,293 | [sizing.rst](sizing.rst) |
 | size-49 | a1a2f06, 49 entries | synthesis | | | | | | 8,122 | [sizing.rst](sizing.rst) |
