@@ -51,7 +51,8 @@ proc load_backend_stage {name} {
   estimate_parasitics -placement
 }
 
-# every load pin of the clock network, through buffers, inverters and clock gates
+# every load pin of the clock network, through buffers, inverters and clock gates, with its
+# kind: a sink (register or SRAM clock pin) or a pin inside the tree
 proc clock_tree_pins {root} {
   set block [ord::get_db_block]
   set pins {}
@@ -68,11 +69,12 @@ proc clock_tree_pins {root} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      lappend pins [$iterm getName]
       set master [[$iterm getInst] getMaster]
       if {![regexp {^(BUF|CKINV|INV|HB|ICG)} [$master getName]]} {
+        lappend pins [list [$iterm getName] sink]
         continue
       }
+      lappend pins [list [$iterm getName] tree]
       foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
@@ -165,21 +167,22 @@ proc report_clock_tree {stream clock root port_patterns} {
     }
 
     set scene_object [sta::find_scene $scene]
-    set worst_slew 0.0
-    set worst_pin ""
-    foreach pin $pins {
+    set worst {tree 0.0 sink 0.0}
+    set where {tree "" sink ""}
+    foreach entry $pins {
+      lassign $entry pin kind
       foreach vertex [[get_pins $pin] vertices] {
         foreach edge {rise fall} {
           set slew [$vertex slew_scenes_string $edge [list $scene_object] max 0 3]
-          if {$slew > $worst_slew} {
-            set worst_slew $slew
-            set worst_pin $pin
+          if {$slew > [dict get $worst $kind]} {
+            dict set worst $kind $slew
+            dict set where $kind $pin
           }
         }
       }
     }
-    puts $stream [format "%s %s: %d clock tree pins, worst slew %.1f ps at %s" $clock $scene [llength $pins] \
-      $worst_slew $worst_pin]
+    puts $stream [format "%s %s: %d clock tree pins, worst slew %.1f ps at register and SRAM clock pins (%s), %.1f ps at buffer and gate inputs (%s)" \
+      $clock $scene [llength $pins] [dict get $worst sink] [dict get $where sink] [dict get $worst tree] [dict get $where tree]]
   }
 }
 
