@@ -14,8 +14,9 @@ set sram_clock_reach 50.0
 set route_adjustments {M2 0.2 M3 0.2 M4 0.05 M5 0.1 M6 0.05 M7 0.1}
 set detail_route_iterations 64
 
-# fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill: one filler of each threshold voltage, as the placer matches the neighbours' implant
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # repair: setup at ss, hold at ss and ff with room for the top level's own hold
 set setup_margin 0

@@ -79,8 +79,8 @@ $(HANDOFF_OUT)/doris_ido_%.lib: $(FLOW_OUT)/final.spef flow/handoff.tcl
 SIGNOFF_FULL := $(BUILD)/signoff_full
 signoff-run: $(FLOW_OUT)/final.gds
 	@mkdir -p $(SIGNOFF_FULL)
-	setsid nohup signoff run signoff/$(NAME).toml --out $(SIGNOFF_FULL) > $(SIGNOFF_FULL).log 2>&1 < /dev/null & \
+	setsid nohup signoff run signoff/$(NAME).toml -j $(FLOW_THREADS) --out $(SIGNOFF_FULL) > $(SIGNOFF_FULL).log 2>&1 < /dev/null & \
 	  echo "signoff running as process $$!, log in $(SIGNOFF_FULL).log, report in $(SIGNOFF_FULL)/report.json"
 
 signoff-backend: $(FLOW_OUT)/final.odb
-	signoff run signoff/$(NAME).toml --only timing,layout --out $(BUILD)/signoff_backend
+	signoff run signoff/$(NAME).toml -j $(FLOW_THREADS) --only timing,layout --out $(BUILD)/signoff_backend
