@@ -370,7 +370,9 @@ module tracker #(
             issued_q <= (issued_q | commit) & ~free_hot;
             if (!hold) begin
                 pick_q       <= commit;
-                pick_valid_q <= |commit;
+                // the age order is total over valid entries, so a ready entry always has an
+                // oldest one and the valid bit needs no age reduction
+                pick_valid_q <= |ready & pick_enable;
             end
         end
     end
@@ -569,6 +571,13 @@ module tracker #(
     always_ff @(posedge clk) begin
         if (rst_n && write_valid) begin
             assert (!issued_q[write_entry[EntryWidth-1:0]]);
+        end
+    end
+
+    // the pick's valid bit equals that of the age reduction
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert ((|commit) == (|ready & pick_enable));
         end
     end
 
