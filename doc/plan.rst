@@ -274,7 +274,32 @@ Floorplan
 ---------
 
 The outline, pins, macro placement and power grid are set by scripts under ``flow/`` that find
-objects by query. The eight payload macros stand in one row along the north edge, flush with
+objects by query.
+
+The outline was fixed at the RTL freeze, commit 50ce51c, from that commit's synthesized area
+(7,702.5 um2 of standard cells and 12,470.1 um2 of macros) at 52% utilization and 1.4:1 wide
+to tall, rounded up to whole sites and rows. ``flow/outline.tcl`` holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - width um
+     - height um
+     - area um2
+   * - core
+     - 233.064
+     - 166.590
+     - 38,826
+   * - die (2.16 um margin)
+     - 237.384
+     - 170.910
+     - 40,571
+
+The block is implemented as one flat level, so the sign-off's flat timing is its only timing.
+No unit was hardened as a partition: the tracker, the payload buffer and the aligner exchange
+wide buses every cycle, and a partition boundary would add port budgets to the issue loop and
+the 512-bit read path without a reuse to pay for them. The eight payload macros stand in one row along the north edge, flush with
 it, as four 128-bit slices. In each slice the bank-0 macro is mirrored (MY) and the bank-1
 macro is not, so their pins face a channel of about 10 um that holds the slice's read mux,
 read register and write-data buffers. The row starts about 10 um from the west edge, which
