@@ -28,11 +28,17 @@ ci-early: ci-flow-place-done
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
-# the whole sign-off: every stage from a clean checkout to GDS, the command, then the project's own scripts
-signoff: $(FLOW_OUT)/final.gds
-	signoff run signoff/$(NAME).toml --out $(BUILD)/signoff_full
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_OUT)/final.odb
-	$(MAKE) --no-print-directory xcheck
+# the whole sign-off: every stage from a clean checkout to GDS, the command, then the project's
+# own scripts; every step runs, and any failure fails the target
+signoff: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.spef
+	@failed=""; \
+	signoff run signoff/$(NAME).toml -j $(FLOW_THREADS) --record --out $(BUILD)/signoff_full || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_OUT)/final.odb || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory final-checks || failed="$$failed final-checks"; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 ci-xcheck:
 	$(MAKE) --no-print-directory xcheck

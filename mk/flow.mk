@@ -28,8 +28,9 @@ define run_stage
 	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
 	@echo "== $(1)"
 	@start=$$(date +%s); set -o pipefail; \
-	  $(2) 2>&1 | tee $(FLOW_OUT)/logs/$(1).log; \
-	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_OUT)/logs/times.txt
+	  $(2) 2>&1 | tee $(FLOW_OUT)/logs/$(1).log; status=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(FLOW_OUT)/logs/times.txt; \
+	  exit $$status
 endef
 OPENROAD_STAGE = PROJECT=$(ROOT) FLOW_OUT=$(abspath $(FLOW_OUT)) OUTLINE=$(abspath $(OUTLINE)) \
                  openroad -no_init -exit -threads $(FLOW_THREADS) flow/$(1).tcl

@@ -76,7 +76,9 @@ def main():
               f"core is {width:.2f} x {height:.2f} um, not the outline fixed in {fixed.name}")
     else:
         check(abs(start - target) < 0.01, f"synthesized design fills {start:.1%} of the core, not {target:.0%}")
-    cells = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in block.getInsts())
+    # fillers take only what the cells leave, so they are not part of the utilization
+    cells = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in block.getInsts()
+                if not inst.getMaster().getName().startswith("FILLER"))
     placed_utilization = cells / (width * height)
     check(placed_utilization <= setting("max_placed_utilization"),
           f"placed utilization {placed_utilization:.1%} is over {setting('max_placed_utilization'):.0%}")

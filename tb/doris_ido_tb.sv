@@ -1353,6 +1353,60 @@ module doris_ido_tb;
       end
   endtask
 
+  // the older of two writes on one slot, held in entries 15 and 38, retires alone on its response even though
+  // the younger one has already issued
+  task automatic distant_pair();
+    stream_t s;
+    stream_t others [4];
+    tlp_t first;
+    tlp_t second;
+    tlp_t t;
+    logic [31:0] value;
+    int younger;
+    int slot;
+    younger = entries > 38 ? 38 : entries - 1;
+    s = new_stream(-1, -1, 1'b0);
+    for (int i = 0; i < 4; i++)
+      others[i] = new_stream((set_of(s) + 1 + i) % RESERVED_SET, -1, chance(50));
+
+    // entries below the first write
+    for (int i = 0; i < 15; i++) begin
+      t = make_tlp(others[i % 4], 1, urange(0, 15), 1'b1);
+      t.latency = 1500;
+      send(t);
+    end
+    first = make_tlp(s, 16, 0, 1'b1);
+    first.latency = 1200;
+    send(first);
+    wait_issued(first.serial);
+    slot = awid_of(first.serial);
+    reg_write(REG_SLOT_SEL, 32'(slot));
+    reg_read(REG_ALLOC_ROW_HI, value);
+    if (value[22:17] != 6'd15)
+      error($sformatf("distant pair: first write in entry %0d, expected 15", value[22:17]));
+
+    // entries between, then the second write
+    for (int i = 16; i < younger; i++) begin
+      t = make_tlp(others[i % 4], 1, urange(0, 15), 1'b1);
+      t.latency = 1500;
+      send(t);
+    end
+    second = make_tlp(s, 16, 0, 1'b1);
+    send(second);
+    wait_issued(second.serial);
+    reg_read(REG_ALLOC_ROW_HI, value);
+    if (value[22:17] != 6'(younger))
+      error($sformatf("distant pair: second write in entry %0d, expected %0d", value[22:17], younger));
+    if (awid_of(second.serial) != slot)
+      error($sformatf("distant pair: second write on ID %0d, the first on %0d", awid_of(second.serial), slot));
+    if (b_edge_of(first.serial) >= 0)
+      error("distant pair: the first write retired before the second one issued");
+
+    drain("distant pair");
+    expect_reg(REG_CNT_UNEXPECTED, 32'(u_sb.unexpected_responses), "distant pair, unexpected responses");
+    check_quiet_state("distant pair");
+  endtask
+
   task automatic test_ordering();
     stream_t s;
     expected_alias = 0;
@@ -1372,6 +1426,7 @@ module doris_ido_tb;
     // R4
     mixed_pasid();
     oldest_first();
+    distant_pair();
 
     // R1 and R2
     new_stream_pair();
