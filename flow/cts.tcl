@@ -78,8 +78,10 @@ proc register_leaves {} {
 }
 
 # the builder can leave a register 100 um from its leaf, where the slew limit breaks: such a
-# register moves to the nearest leaf of its own clock gate, or else gets a leaf buffer of its
-# own beside it, fed from the level above its leaf
+# register moves to the nearest leaf of its own clock gate, or else shares a new leaf buffer
+# with the far registers of its leaf in the same square of the cluster diameter, fed from the
+# level above its leaf. One buffer for all far registers of a leaf left 100 um wires and 120 ps
+# of slew at the registers.
 set moved 0
 set far {}
 dict for {domain nets} [register_leaves] {
@@ -105,13 +107,17 @@ dict for {domain nets} [register_leaves] {
         incr moved
       }
       if {$best_distance > $clock_leaf_reach} {
-        dict lappend far $best $iterm
+        lassign [$iterm getAvgXY] -> x y
+        set square [list [expr {int([ord::dbu_to_microns $x] / $clock_cluster_diameter)}] \
+          [expr {int([ord::dbu_to_microns $y] / $clock_cluster_diameter)}]]
+        dict lappend far [list $best $square] $iterm
       }
     }
   }
 }
 set index 0
-dict for {net iterms} $far {
+dict for {group iterms} $far {
+  set net [lindex $group 0]
   set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
   set load_pins {}
   set x 0
