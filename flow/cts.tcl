@@ -30,6 +30,18 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clust
   -apply_ndr root_only
 set_propagated_clock [all_clocks]
 
+# the port's driver is a BUFx2 in the constraints, too weak for the 80 um to the root buffer
+# (140 ps of slew there at SS), so a tree buffer beside the pin takes the port's loads
+set port_loads {}
+foreach iterm [[$block findNet $clock_port] getITerms] {
+  lappend port_loads [get_pins [$iterm getName]]
+}
+set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 1.0}]
+insert_buffer -buffer_cell $clock_buffer -net [get_nets $clock_port] -load_pins $port_loads \
+  -location [list $pin_x $pin_y] -buffer_name clkbuf_port -net_name clknet_port
+
 set registers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1

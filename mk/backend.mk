@@ -1,6 +1,11 @@
 # backend: clock tree, routing, fill, ECO, GDS, hand-off views and the full sign-off run
 
 BACKEND_COMMON := flow/backend.tcl $(STAGE_COMMON) $(CONSTRAINTS)
+
+# detailed routing runs alone and takes most of the machine; its result depends on the thread
+# count, so the count is fixed here rather than taken from the machine
+ROUTE_THREADS := 14
+ROUTE_STAGE = $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(call OPENROAD_STAGE,$(1)))
 HANDOFF_OUT := $(BUILD)/handoff
 KIT_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -26,7 +31,7 @@ $(FLOW_OUT)/global_route.odb: $(FLOW_OUT)/global_route.key
 $(FLOW_OUT)/routed.key: $(FLOW_OUT)/global_route.odb FORCE
 	@$(STAGE_KEY) $@ $(FLOW_OUT)/global_route.odb flow/detail_route.tcl flow/backend.tcl $(STAGE_COMMON)
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/routed.key
-	$(call run_stage,detail_route,$(call OPENROAD_STAGE,detail_route))
+	$(call run_stage,detail_route,$(call ROUTE_STAGE,detail_route))
 
 fill: $(FLOW_OUT)/filled.odb
 $(FLOW_OUT)/filled.key: $(FLOW_OUT)/routed.odb FORCE
@@ -41,7 +46,7 @@ $(FLOW_OUT)/filled.spef: $(FLOW_OUT)/filled.odb flow/extract.tcl
 $(FLOW_OUT)/final.key: $(FLOW_OUT)/filled.odb $(FLOW_OUT)/filled.spef FORCE
 	@$(STAGE_KEY) $@ $(FLOW_OUT)/filled.odb $(FLOW_OUT)/filled.spef flow/eco.tcl $(BACKEND_COMMON)
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.key
-	$(call run_stage,eco,$(call OPENROAD_STAGE,eco))
+	$(call run_stage,eco,$(call ROUTE_STAGE,eco))
 	$(NO_256X256) $@
 
 # timing, clock and electrical reports on the final extracted layout
