@@ -22,6 +22,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 
 # sizing and threshold swaps for setup, buffers for hold only, to keep the reroute small
@@ -66,7 +69,9 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $stages/reports/congestion_eco.rpt
+# the routed wires fill the global grid, so the 1,300 rerouted nets of run f3 ended in
+# congestion (GRT-0116); the detailed router is left to settle the few crowded tiles
+global_route -end_incremental -allow_congestion -congestion_report_file $stages/reports/congestion_eco.rpt
 
 detailed_route -output_drc $stages/reports/eco_route_drc.rpt \
   -droute_end_iter $detail_route_iterations -verbose 1

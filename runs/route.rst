@@ -1,0 +1,143 @@
+Clock tree and routing of the frozen RTL
+========================================
+
+Runs f1 to f4 start from one placement of the frozen RTL (50ce51c, outline of c1cb45e):
+``make place`` at 8 threads, placement density 0.45.
+
+Placement
+---------
+
+The pick's valid bit, now taken from the OR of the ready vector, removed the issue loop's
+worst path of run t45. The placement met setup with room::
+
+    placed: setup ss WNS 61.2 ps TNS 0.0 ps, hold ss 8.1 ps, hold ff -13.6 ps
+    placed: cells 9319 um2, macros 12470 um2, core 38826 um2, utilization 56.1%
+      61.2   7  u_core_reset/held$_DFF_PN0_/QN -> rx_pd_credit[3]
+      83.6  18  u_tracker/valid_q[14]$_SDFF_PN0_/QN -> u_tracker/pick_q[40]$_SDFFE_PN0N_/D
+
+The picture is ``placed_f1.png``.
+
+Clock tree and global route
+---------------------------
+
+Run f1 (``make cts``, then the global-route stage, commit c1cb45e) met timing after the tree
+and came within 10 ps at global route, with no overflow after 9 extra iterations::
+
+    cts: setup ss WNS 15.2 ps TNS 0.0 ps, hold ss 16.4 ps, hold ff -0.3 ps
+    global_route: setup ss WNS -9.4 ps TNS -59.5 ps, hold ss 21.7 ps, hold ff 9.5 ps
+    core_clk ss: 16051 clock tree pins, worst slew 123.1 ps at register and SRAM clock pins
+      (u_tracker/g_row\[44\].credits_r\[3\]$_DFF_P_/CLK), 163.3 ps at buffer and gate inputs
+
+Sign-off limits the slew at clock pins to 60 ps at the typical corner. The worst register
+pins were all on the leaf buffers that the tree stage adds for registers more than 30 um from
+their leaf. One such buffer served every far register of a leaf, and a tracker row's
+registers are spread over the matrix, so a buffer drove 19 registers over about 100 um of
+wire (28 fF). The 123 ps was nearly the same at FF (117 ps), so the wire, not the buffer,
+set it. Run f2 groups the far registers of a leaf by 20 um square, one buffer each (185
+buffers in place of 133). The root buffer's input took 140 ps at SS, because the port's
+driver in the constraints is a BUFx2 and the root buffer stood 80 um from the pin. Run f3
+adds a tree buffer beside the pin that takes the port's loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup after tree ps
+     - setup at global route ps
+     - worst register-pin slew SS ps
+     - worst tree-pin slew SS ps
+   * - f1
+     - 
+     - +15.2
+     - -9.4
+     - 123.1
+     - 163.3
+   * - f2
+     - far registers by 20 um square
+     - +14.8
+     - +2.4
+     - 57.2
+     - 158.8
+   * - f3
+     - and a buffer at the clock pin
+     - +18.9
+     - +1.3
+     - 63.6
+     - 111.9
+
+Hold repair after the tree inserts about 7,200 buffers in each run (7,196 in f3). The SRAM
+models ask for hold time at each data, mask and address pin, and the eight payload macros
+alone have over 2,000 such pins. The count was not broken down further.
+
+Runs f2, f3 and f4 ran their clock-tree and global-route stages at 4 or 6 threads, directly
+with OpenROAD in build folders of their own. f3's databases were then taken into the main
+build folder with their stage keys, so ``make`` would build the same stages again at 8
+threads. Whether those stages give the same result at another thread count was not checked.
+
+Detailed routing
+----------------
+
+Run f1's detailed route (8 threads) ended its first pass after 32 minutes at 27.5 GB, with
+53,133 violations, mostly on M2::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5  ...
+    Short                0      1   5590    254   1524     53   2406     73    316
+    eolKeepOut           0      0  14284      0   2387      0   3621      0    357
+
+Global route had left M2 at 50% of its tracks and M7 at 1%. The run was stopped for the
+corrected tree. Run f4 took f3's tree with 0.45 on M2 and 0.35 on M3 (0.05 elsewhere), to
+move wiring to the upper layers; its global route still had overflow after 22 extra
+iterations, where f2 and f3 needed 10 or 11, and it was stopped.
+
+Run f3 routed
+-------------
+
+f3's global-route database was routed by ``make route`` at 14 threads (commit debe214). The
+router converged to no violations in 1 hour 51 minutes, at 34.4 GB peak::
+
+    iteration      0       1       2      3     4    5   ...
+    violations  51293   15392   13550   1269   216   61   31   0
+
+Fill and extraction followed. Timing on the extracted parasitics is far worse than at global
+route, in the same issue-loop paths::
+
+    eco_before: setup ss WNS -168.1 ps TNS -20564.3 ps, hold ss 8.3 ps, hold ff -7.9 ps
+      -168.1  17  u_tracker/valid_q[14]$_SDFF_PN0_/QN -> u_tracker/retire_credits[3]$_DFFE_PP_/D
+      -155.2  19  u_tracker/valid_q[14]$_SDFF_PN0_/QN -> u_tracker/pick_q[40]$_SDFFE_PN0N_/D
+
+(The stage's utilization line, 90.5%, counts the fillers.) The ECO stage's sizing and
+threshold swaps brought the SS setup slack to +0.4 ps on the global-route estimate, and hold
+repair inserted 148 buffers, but the incremental global route of the 1,293 touched nets
+stopped with ``GRT-0116 Global routing finished with congestion``, so no final database,
+GDS or hand-off views were written. ``flow/eco.tcl`` now sets the same layer adjustments as
+the global-route stage and lets the detailed router settle the congestion; that version has
+not been run.
+
+Sign-off checks on the filled database
+--------------------------------------
+
+With the filled database standing in for the final one (``signoff run --only
+slack,clocks,electrical,placement,routing -D stages=...``), sign-off read the same setup
+slack as the flow::
+
+    OPEN  slack        36 of 39 items passed
+      fail setup/func/SS: -0.16811 ns, u_tracker/valid_q[14] to u_tracker/retire_credits[3]; 274 of 28074 endpoints miss
+      fail hold/func/FF: -0.007938 ns, g_slice[3].write_data_r[122] to g_slice[3].u_bank0/u_macro/wd_in[122]; 14 endpoints miss
+    OPEN  electrical   7 of 13 items passed
+      fail slew/func/SS: 270 pins over; worst u_egress_aligner/_09682_/B 0.4094 ns (at most 0.32)
+      fail slew/func/TT: 34 pins over; worst u_tracker/place14874/A 0.3784 ns (at most 0.32)
+    pass  placement    every item but the stale pending row
+
+The clocks and routing checks of that run had not finished when this record was written. The
+project's own scripts on the same database passed: the scan shift through all 16 chains of
+its netlist (``make scan-shift``, 108 s), and ``make final-checks`` (utilization 59.7% of
+the core, SLVT 14.8% of 68,673 cells, axi port registers within 18 ps of the mean at SS).
+The layout picture is ``routed_f3.png``.
+
+What the routed database asks for next: the 168 ps in the tracker's issue loop and the
+retirement credit paths were invisible at global route (+1.3 ps), so the estimate used for
+repair is far from the extracted wires there. Repair after routing on extracted parasitics
+(the ECO stage, once its reroute runs) and a closer estimate before routing are the next
+steps; the 270 slew misses at SS are wires that grew in detailed routing, which the ECO's
+repair_design can buffer.

@@ -7,63 +7,69 @@ I/O fabric over AXI4, one 64-byte beat a cycle in each direction. It is one flat
 at 800 MHz: about 48,000 logic cells, a 45-entry write tracker with dependency and age
 matrices, and 14 SRAM macros, of which eight fakeram_256x128 form the 32 KB payload buffer.
 
-![placed layout of run r1](runs/placed_r1.png)
+![routed layout of run f3](runs/routed_f3.png)
 
-The picture is the detailed placement of run r1: the payload row on the north edge as four
-slices, the small macros on the south edge, the tracker spread over the south half and the
-aligner and skid registers in the east strip.
+The picture is the detailed-routed and filled layout of run f3: the payload row on the north
+edge as four slices, the small macros on the south edge, the tracker over the south half and
+the aligner and skid registers in the east strip.
 
-The design is **not signed off**: it has been placed and its clock tree built, but global
-routing has not yet converged, so there is no routed database, GDS or whole sign-off run.
+The design is **not signed off**. The RTL is frozen at commit 50ce51c and its outline fixed
+(core 233.064 x 166.590 um, die 237.384 x 170.910 um). Run f3 took it through the clock tree,
+global routing and a detailed route with no violations, but on extracted parasitics it misses
+setup at SS by 168 ps, and the ECO stage that repairs the routed database stopped in its
+incremental global route, so there is no final database, GDS or whole sign-off run.
 
 ## Targets and results
 
-Figures come from the runs in `runs/README.md`. Function figures are from commit 9304527 (45
-tracker entries). Clock-tree figures are from run r1 on commit 4144bc5, which had 48 entries
-and differs from 9304527 also in the aligner's lane index and the qualified `axi_wlast`.
+Figures come from the runs in `runs/README.md`, all on commit debe214 (RTL 50ce51c), except
+the function figures, which are from commit f4339e9 (the same RTL).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS | placed WNS -115.6 ps at 45 entries (t45); at 48 entries placed -23.8 ps, and after the clock tree +3.5 ps on core_clk paths, -220 ps on a reset path since re-constrained (r1) | t45, r1 |
-| hold at SS and FF | met | +14.7 ps SS, +1.3 ps FF after the clock tree, placement parasitics | r1 |
-| idle issue latency | at most 12 cycles | 9 cycles | bench, workload, 9304527 |
-| 64-byte line rate | 100% | 100% | bench, workload, 9304527 |
-| 256-byte line rate | 100% | 100% | bench, workload, 9304527 |
-| standard cells | about 48,000 (ceiling 96,000) | 48,305 logic cells after synthesis at 45 entries; 70,499 cells after the clock tree and hold repair at 48 entries | t45, r1 |
-| SLVT share | at most 35% of instances | 11.9% after the clock tree | r1 |
-| utilization | 52% at the start | 52% from the synthesized area; 60.1% after the clock tree | r1 |
-| signals on M1 to M7, power on M8 and M9 | | set in the flow; not yet routed | |
-| port-register skew | 5% of the period or 30 ps of the mean | within 20 ps of the mean at SS and FF | r1 |
+| core clock | 800 MHz (1.25 ns) at SS | placed +61.2 ps; after the tree +18.9 ps; global route +1.3 ps; routed and extracted -168.1 ps (274 endpoints, issue loop), read alike by sign-off | f1, f3 |
+| hold at SS and FF | met | routed and extracted: SS +8.3 ps, FF -7.9 ps (14 payload write-data pins) | f3 |
+| idle issue latency | at most 12 cycles | 9 cycles | bench, workload |
+| 64-byte line rate | 100% | 100% | bench, workload |
+| 256-byte line rate | 100% | 100% | bench, workload |
+| standard cells | about 48,000 (ceiling 96,000) | 48,644 logic cells after synthesis; 68,673 cells routed, with about 7,200 hold buffers | f3 |
+| SLVT share | at most 35% of instances | 14.8% routed (`make final-checks`) | f3 |
+| utilization | 52% at the start | 52% from the synthesized area; 59.7% routed, fillers aside | f3 |
+| signals on M1 to M7, power on M8 and M9 | | routed on M2 to M7, no violations | f3 |
+| port-register skew | 5% of the period or 30 ps of the mean | axi port registers within 18 ps of the mean at SS; sign-off's clocks check not yet run | f3 |
+| clock-pin slew | 60 ps at typical | 63.6 ps at SS, 54.3 ps at FF at global route; not measured at typical | f3 |
+| slew limit | 0.32 ns | 270 pins over at SS, 34 at TT (routed, before ECO) | f3 |
 | no 256x256 macro | none in any netlist | none, checked after every stage | every stage |
 | static IR drop | 3% per rail | not measured | |
 
 ## Closed and open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst, doc/integration.rst), the review
-table (doc/design_review.rst), the Murphi models of the messages and of the pipelines
-(`make model`), the Python reference model, the RTL of every unit at full size, the testbench
-(ten runs, all passing, with the three workload figures), signoff's `design`, `bench`,
-`coverage` and `mutants` checks (28 of 30 drawn mutants caught at 45 entries, 29 of 30 at 48), gate simulation of the
-synthesized netlist of 904cf1a (every run from every start), the four-state Icarus run in which no control
-output is unknown after reset (`make xcheck`, in CI; it failed on `axi_wlast` before commit 8f44fb2), the flow through detailed placement with
-scan and its CI checks, and the early sign-off on the placed database.
+table (doc/design_review.rst), the Murphi models (`make model`), the Python reference model,
+the RTL of every unit at full size, frozen at 50ce51c with its outline in `flow/outline.tcl`,
+the testbench (ten runs, all passing, with the three workload figures), signoff's `design`,
+`bench`, `coverage` and `mutants` checks (29 of 30 and 19 of 20 drawn mutants caught), gate
+simulation of the synthesized netlist of 904cf1a, the four-state Icarus run (`make xcheck`),
+the flow through detailed routing with scan and its CI checks, the early sign-off, the
+crossing and allowance tables (crossings and structure pass on the placed database), and the
+project's own scripts: the scan shift simulation through all 16 chains (`make scan-shift`,
+passing on run f3's routed netlist), utilization and SLVT share (`make final-checks`, passing
+on run f3), each seen to fail on a bad input.
 
 Open, listed with their figures in `signoff/pending`:
-- global routing after the clock tree has not converged; routing, fill, ECO, GDS, extraction
-  and the whole sign-off run have not been made, so every check that needs the routed
-  database is open;
-- the clock tree has not been rebuilt on the corrected reset constraint, and its root pin's
-  slew (143 ps at SS) has not been measured at the typical corner;
-- hold repair inserted 7,656 buffers, which the scan stitching order should reduce;
-- two drawn mutants survive: a reset synchronizer that releases one edge early, which no port
-  shows, and, at 45 entries only, a head-of-slot term of one entry pair in the tracker, which
-  still wants a test;
-- at 45 entries the placed design misses by 115.6 ps in the tracker's oldest-ready pick; the
-  planned fixes are in runs/sizing.rst, and the clock tree and later stages have not been run
-  at 45 entries;
-- the project's own scripts for the scan shift simulation, SLVT share, utilization and port
-  skew at the final layout, and the clock-slew measurement, are not written yet;
-- the RTL is not frozen, so the outline still follows the synthesized area.
+- setup at SS after detailed routing: -168.1 ps in the tracker's issue loop and retirement
+  credits, which global route estimated at +1.3 ps;
+- the ECO stage stopped in its incremental global route (GRT-0116); the corrected script
+  has not been run, so there is no final database, GDS, hand-off views or whole sign-off run,
+  and every check that needs them is open;
+- 270 slew misses at SS on the routed database, and 14 hold misses at FF on payload
+  write-data pins;
+- clock-pin slew has not been measured at the typical corner, and IR drop not at all;
+- hold repair inserts about 7,200 buffers after the tree, most of them for the SRAM models'
+  hold at their data, mask and address pins;
+- two drawn mutants survive, which no port shows: a reset synchronizer stage stuck at 1
+  (apb_regs) and the loss of `alloc_valid`'s reset in the header decoder;
+- the clock-tree and global-route stages of run f3 ran at 4 threads, where `make` runs them
+  at 8; the same result at 8 threads was not checked.
 
 ## Use
 
@@ -75,9 +81,9 @@ Open, listed with their figures in `signoff/pending`:
 | `make place` | synthesis through detailed placement |
 | `make cts route eco final gds` | the later stages |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/` |
-| `make signoff` | every stage from a clean checkout, then `signoff run signoff/doris_ido.toml` |
+| `make signoff` | every stage from a clean checkout, then `signoff run signoff/doris_ido.toml --record`, the floorplan check on the final database, `make final-checks`, `make scan-shift` and `make xcheck` |
 
-`build/` is the build folder. The flow uses 8 threads for repeatable results.
+`build/` is the build folder. The flow uses 8 threads, and detailed routing 14, for repeatable results.
 
 ## Tools
 

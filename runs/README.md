@@ -18,3 +18,12 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | r2 | 904cf1a | synthesis, gate simulation | | | | | | 8,119 | [sizing.rst](sizing.rst) |
 | t45 | 9304527 (45 entries) | detailed placement | -115.6 | -0.48 | -13.9 (FF) | | | 9,293 | [sizing.rst](sizing.rst) |
 | size-49 | a1a2f06, 49 entries | synthesis | | | | | | 8,122 | [sizing.rst](sizing.rst) |
+| f1 | 50ce51c (frozen), outline c1cb45e | detailed placement | +61.2 | 0 | -13.6 (FF) | | | 9,319 | [route.rst](route.rst) |
+| f1 | 50ce51c | clock tree and repair | +15.2 | 0 | -0.3 (FF) | | | 10,612 | [route.rst](route.rst) |
+| f1 | 50ce51c | global route and repair | -9.4 | -0.06 | +9.5 (FF) | 0 | | 10,711 | [route.rst](route.rst) |
+| f1 | 50ce51c | detailed route, stopped after the first pass | | | | | 53,133 | | [route.rst](route.rst) |
+| f2 | 50ce51c, far registers by square | global route and repair | +2.4 | 0 | +5.7 (FF) | 0 | | 10,720 | [route.rst](route.rst) |
+| f3 | 50ce51c, and a buffer at the clock pin | global route and repair | +1.3 | 0 | +10.0 (FF) | 0 | | 10,693 | [route.rst](route.rst) |
+| f3 | 50ce51c | detailed route and fill, extracted | -168.1 | -20.6 | -7.9 (FF) | | 0 | 10,693 | [route.rst](route.rst) |
+| f3 | 50ce51c | ECO, stopped by congestion in its incremental global route | | | | | | | [route.rst](route.rst) |
+| f4 | 50ce51c, 0.45 on M2 and 0.35 on M3 | global route, stopped in overflow after 22 extra iterations | | | | overflow | | | [route.rst](route.rst) |
