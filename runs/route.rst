@@ -133,7 +133,10 @@ The clocks and routing checks of that run had not finished when this record was 
 project's own scripts on the same database passed: the scan shift through all 16 chains of
 its netlist (``make scan-shift``, 108 s), and ``make final-checks`` (utilization 59.7% of
 the core, SLVT 14.8% of 68,673 cells, axi port registers within 18 ps of the mean at SS).
-The layout picture is ``routed_f3.png``.
+The floorplan and scan check that ``make signoff`` runs on the final database first failed
+on this one, because hold repair had put delay cells (HB*) on the scan paths and its chain
+tracer followed only BUF cells; it follows both now and passes (15 core chains of 874 to 875
+flip-flops, one APB chain of 86). The layout picture is ``routed_f3.png``.
 
 What the routed database asks for next: the 168 ps in the tracker's issue loop and the
 retirement credit paths were invisible at global route (+1.3 ps), so the estimate used for

@@ -31,7 +31,7 @@ def reached(net):
             continue
         if iterm.getMTerm().getName() == "SI":
             flops.append(inst)
-        elif inst.getMaster().getName().startswith("BUF"):
+        elif inst.getMaster().getName().startswith(("BUF", "HB")):
             more_flops, more_ports = reached(inst.findITerm("Y").getNet())
             flops += more_flops
             ports += more_ports
