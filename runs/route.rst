@@ -129,7 +129,13 @@ slack as the flow::
       fail slew/func/TT: 34 pins over; worst u_tracker/place14874/A 0.3784 ns (at most 0.32)
     pass  placement    every item but the stale pending row
 
-The clocks and routing checks of that run had not finished when this record was written. The
+    PASS  clocks (every item; the pending row for the missing final database aside)
+      pass slew/func/TT 55.216 ps (at most 60), 0 of 13212 pins over
+      pass port_skew/func/TT/core_clk 0.024375 ns (at most 0.0625), 0 of 1403 port registers over
+    PASS  routing (every item but the pending row): 0 violations, 0 shorts, 0 of 69979 nets open
+    setup slack: SS -0.168 ns, TT +0.132 ns, FF +0.182 ns
+
+The
 project's own scripts on the same database passed: the scan shift through all 16 chains of
 its netlist (``make scan-shift``, 108 s), and ``make final-checks`` (utilization 59.7% of
 the core, SLVT 14.8% of 68,673 cells, axi port registers within 18 ps of the mean at SS).

@@ -34,9 +34,9 @@ the function figures, which are from commit f4339e9 (the same RTL).
 | standard cells | about 48,000 (ceiling 96,000) | 48,644 logic cells after synthesis; 68,673 cells routed, with about 7,200 hold buffers | f3 |
 | SLVT share | at most 35% of instances | 14.8% routed (`make final-checks`) | f3 |
 | utilization | 52% at the start | 52% from the synthesized area; 59.7% routed, fillers aside | f3 |
-| signals on M1 to M7, power on M8 and M9 | | routed on M2 to M7, no violations | f3 |
-| port-register skew | 5% of the period or 30 ps of the mean | axi port registers within 18 ps of the mean at SS; sign-off's clocks check not yet run | f3 |
-| clock-pin slew | 60 ps at typical | 63.6 ps at SS, 54.3 ps at FF at global route; not measured at typical | f3 |
+| signals on M1 to M7, power on M8 and M9 | | routed on M2 to M7; sign-off's routing check passes on the filled database (0 violations, shorts or opens) | f3 |
+| port-register skew | 5% of the period or 30 ps of the mean | 24.4 ps at TT, by sign-off's clocks check on the filled database | f3 |
+| clock-pin slew | 60 ps at typical | 55.2 ps at TT, by sign-off's clocks check on the filled database | f3 |
 | slew limit | 0.32 ns | 270 pins over at SS, 34 at TT (routed, before ECO) | f3 |
 | no 256x256 macro | none in any netlist | none, checked after every stage | every stage |
 | static IR drop | 3% per rail | not measured | |
@@ -63,7 +63,9 @@ Open, listed with their figures in `signoff/pending`:
   and every check that needs them is open;
 - 270 slew misses at SS on the routed database, and 14 hold misses at FF on payload
   write-data pins;
-- clock-pin slew has not been measured at the typical corner, and IR drop not at all;
+- IR drop, DRC, LVS, antennas and the power grid have not been measured; sign-off's clocks,
+  routing and placement checks pass on the filled database, which stands in for the missing
+  final one;
 - hold repair inserts about 7,200 buffers after the tree, most of them for the SRAM models'
   hold at their data, mask and address pins;
 - two drawn mutants survive, which no port shows: a reset synchronizer stage stuck at 1
