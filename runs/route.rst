@@ -111,8 +111,10 @@ threshold swaps brought the SS setup slack to +0.4 ps on the global-route estima
 repair inserted 148 buffers, but the incremental global route of the 1,293 touched nets
 stopped with ``GRT-0116 Global routing finished with congestion``, so no final database,
 GDS or hand-off views were written. ``flow/eco.tcl`` now sets the same layer adjustments as
-the global-route stage and lets the detailed router settle the congestion; that version has
-not been run.
+the global-route stage and lets the detailed router settle the congestion. That version
+(commit 5c9cd50) passed the incremental global route on the same database and was in its
+detailed route, at 30% of the first pass with 4,524 violations, when the session's runs were
+stopped; it has no result yet.
 
 Sign-off checks on the filled database
 --------------------------------------

@@ -59,8 +59,8 @@ Open, listed with their figures in `signoff/pending`:
 - setup at SS after detailed routing: -168.1 ps in the tracker's issue loop and retirement
   credits, which global route estimated at +1.3 ps;
 - the ECO stage stopped in its incremental global route (GRT-0116); the corrected script
-  has not been run, so there is no final database, GDS, hand-off views or whole sign-off run,
-  and every check that needs them is open;
+  passed that step and was stopped in its detailed route, so there is no final database,
+  GDS, hand-off views or whole sign-off run, and every check that needs them is open;
 - 270 slew misses at SS on the routed database, and 14 hold misses at FF on payload
   write-data pins;
 - IR drop, DRC, LVS, antennas and the power grid have not been measured; sign-off's clocks,
