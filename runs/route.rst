@@ -152,3 +152,40 @@ repair is far from the extracted wires there. Repair after routing on extracted 
 (the ECO stage, once its reroute runs) and a closer estimate before routing are the next
 steps; the 270 slew misses at SS are wires that grew in detailed routing, which the ECO's
 repair_design can buffer.
+
+ECO on run f3's routed database
+-------------------------------
+
+The first complete ECO (``make gds final``, the script of commit bea2bcf with
+``repair_design`` added ahead of the setup repair, a setup margin of 30 ps and every failing
+endpoint repaired) rerouted 1,790 nets without violations in 85 minutes at 14 threads (peak
+38.8 GB; 23,865 violations after the first pass, then 3,702, 2,890, 28, 3, 3, 0) and found no
+antenna violation. Extracted, it was far worse than the database it started from::
+
+    eco_before: setup ss WNS -168.1 ps TNS -20564.3 ps, hold ss 8.3 ps, hold ff -7.9 ps
+    final:      setup ss WNS -454.0 ps TNS -51185.5 ps, hold ss 23.1 ps, hold ff -4.9 ps
+      -454.0  19  u_tracker/valid_q[13]$_SDFF_PN0_/QN -> u_tracker/pick_q[13]$_SDFFE_PN0N_/D
+
+and 236 pins over the slew limit at SS, the worst at 742 ps. On the worst path a new
+``repair_design`` buffer (``wire24676``, BUFx2) drives 59.8 fF at 292 ps of slew into a BUFx3
+that takes 359 ps. The stage had read the extracted parasitics and set no estimate, so every
+net that the repair made or changed was timed with no wire at all (OpenROAD's EST-0027,
+"using wire load models", which ASAP7 does not have): the buffers were sized and placed for
+zero-length wires, and the setup repair's +30 ps was an estimate on the same footing.
+
+The stage now estimates from the incremental global route (``estimate_parasitics
+-global_routing`` after ``global_route -start_incremental``) and reads the extracted
+parasitics over it, so only nets that the repair makes or changes take the estimate. A
+resized cell's nets still fall back to the estimate, which is lighter than the extracted wire
+in the tracker, so setup is repaired first by sizing and threshold swaps alone (no buffers, no
+pin swaps, so that every net keeps its extracted wire), in three rounds with the extracted
+parasitics read again after each. On the same database (the second ECO, in progress)::
+
+    eco_spef:     setup ss WNS -168.1 ps TNS -20564.3 ps
+    eco_sizing_1: setup ss WNS  -57.5 ps TNS  -1689.8 ps   187 cells resized (48 up, 139 Vt)
+    eco_sizing_2: setup ss WNS  -29.3 ps TNS   -204.3 ps    72 cells resized
+    eco_sizing_3: setup ss WNS  -20.4 ps TNS    -32.0 ps    49 cells resized
+
+Each round's repair ends at +30 ps on its own estimate; the figures above are with the
+extracted wires read again. ``repair_design`` then buffers 162 nets for slew, on the
+global-route estimate, and a last sizing round and hold repair follow before the reroute.
