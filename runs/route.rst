@@ -179,7 +179,7 @@ parasitics over it, so only nets that the repair makes or changes take the estim
 resized cell's nets still fall back to the estimate, which is lighter than the extracted wire
 in the tracker, so setup is repaired first by sizing and threshold swaps alone (no buffers, no
 pin swaps, so that every net keeps its extracted wire), in three rounds with the extracted
-parasitics read again after each. On the same database (the second ECO, in progress)::
+parasitics read again after each. On the same database (the second ECO, commit a3a1bf2)::
 
     eco_spef:     setup ss WNS -168.1 ps TNS -20564.3 ps
     eco_sizing_1: setup ss WNS  -57.5 ps TNS  -1689.8 ps   187 cells resized (48 up, 139 Vt)
@@ -189,3 +189,78 @@ parasitics read again after each. On the same database (the second ECO, in progr
 Each round's repair ends at +30 ps on its own estimate; the figures above are with the
 extracted wires read again. ``repair_design`` then buffers 162 nets for slew, on the
 global-route estimate, and a last sizing round and hold repair follow before the reroute.
+
+Hold repair then inserted 148 buffers, and 1,692 nets were routed again. The detailed route
+took 2 hours 37 minutes at 14 threads (41.2 GB peak), far longer than the first ECO's: 25,865
+violations after the first pass, then 6,029, 4,902, 957, 447, 319, 232, 193, 128, 127, 72, 56,
+38, 38, 5, 5, 2, 2, 2, 2, 1 and 0 at the 35th iteration, with no antenna violation. Extracted
+(``make final``)::
+
+    final: setup ss WNS -80.9 ps TNS -2085.6 ps, hold ss 22.1 ps, hold ff 3.5 ps
+      -80.9  19  u_tracker/valid_q[7]$_SDFF_PN0_/QN -> u_tracker/pick_q[41]$_SDFFE_PN0N_/D
+      -77.5  20  u_tracker/valid_q[7]$_SDFF_PN0_/QN -> u_tracker/pick_q[10]$_SDFFE_PN0N_/D
+
+and 20 pins over the slew limit at SS, all in the tracker, the worst 437.7 ps at
+``u_tracker/place11417/A`` (270 before the ECO). Setup lost 60 ps between the sizing rounds'
+-20.4 ps and the extracted result: the rerouted wires of the resized cells and the
+``repair_design`` buffers, whose nets were timed on the global-route estimate. The same
+issue-loop paths (valid_q to pick_q) still bind.
+
+Threshold-voltage swap on the routed database
+---------------------------------------------
+
+ASAP7's L, R and SL views of a cell differ only in their threshold-voltage layers (compared
+in the kit's three LEF files, all 212 cells), so moving a cell to SL changes no pin and no
+wire. ``flow/vt_swap.tcl`` does that on the ECO's routed database as a metal-only ECO: each
+round takes the failing setup endpoints at SS and moves every L or R cell on their paths to
+SL (registers, clock gates, delay cells and the clock tree excepted), then the drivers of
+nets over the slew limit, then undoes any swap on a path that misses hold at FF, and places
+the fillers again. It was run once, on a copy of the second ECO's database and parasitics in
+a folder of its own (after the whole sign-off run below had started on the unswapped one),
+then extracted and reported with the flow's scripts::
+
+    swap_before: setup ss WNS -80.9 ps TNS -2085.6 ps, hold ss 22.1 ps, hold ff 3.5 ps
+    swap round 1: 80 failing endpoints, 222 cells swapped, setup ss WNS -19.9 ps
+    swap round 2: 10 failing endpoints, 48 cells swapped
+    swap round 3: 2 failing endpoints, 4 cells swapped
+    swap round 4: 2 failing endpoints, 4 cells swapped
+    swap round 5: 1 failing endpoint, 0 cells swapped
+    vt_swap: 5 drivers of slew misses swapped, 15 pins over now
+    vt_swap: 283 cells moved to SL, 0 undone for hold at FF
+    extracted: setup ss WNS -19.9 ps TNS -19.9 ps, hold ss 22.1 ps, hold ff 3.5 ps
+
+The one endpoint left, ``u_tracker/valid_q[7]`` to ``u_tracker/pick_q[14]``, runs through a
+``repair_design`` buffer of the ECO (``wire24690``, BUFx2, 41.3 fF) whose wire to the next
+buffer takes 199.5 ps; every cell on the path is SL already, so only a larger buffer, and so
+a reroute, can recover the 19.9 ps.
+
+Whole sign-off run
+------------------
+
+``make signoff`` on the second ECO's database (commit a3a1bf2, the build folder of run f3;
+no stage was rebuilt) ran ``signoff run signoff/doris_ido.toml --record`` over every group,
+both modes and the three corners, then the project's own scripts::
+
+    SIGNOFF OPEN doris_ido (not signed off): 26 passed; open: slack, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OPEN  slack        38 of 39 items passed
+      fail setup/func/SS: -0.080906 ns, u_tracker/valid_q[7] to u_tracker/pick_q[41]; 80 of 28074 endpoints miss, by 2.086 ns in all
+    OPEN  electrical   7 of 13 items passed
+      fail slew/func/SS: 20 pins over; worst u_tracker/place11417/A 0.4377 ns (at most 0.32)
+      fail slew/func/TT: 2 pins over; fail slew/func/FF: 2 pins over (and the same in shift)
+    PASS  clocks       slew/func/TT 55.216 ps (at most 60); port_skew/func/TT/core_clk 0.02377 ns (at most 0.0625)
+    PASS  drc          258 rules; PASS lvs: 0 shorts, 0 of 70413 nets open
+    PASS  ir           VDD 2.5379 % (at most 3), VSS 2.2247 %
+    PASS  power        95.27 mW on the workload test at TT
+    PASS  coverage     lines 100 %, branches 99.652 %; PASS mutants 29 of 30 and 19 of 20 caught
+    figures: cell_area_um2=10534 wire_length_um=1.0405e+06 power_mw=95.273 setup_slack_ns=-0.080906 hold_slack_ns=0.003501
+    scan_shift: PASS, 16 chains (69119 cells, 13202 scan flip-flops)
+    utilization: pass, 59.8% of the core; slvt share: pass, 15.0% of 69105 standard cells
+    check_floorplan: floorplan and scan targets met
+    xcheck: 952 core and 118 APB edges checked, 24 writes, 0 errors
+    make signoff: every step passed
+
+The run took about 32 minutes at 8 threads (the RTL-against-netlist check the longest). Its figures
+are in ``runs/signoff.csv``. Sign-off's slack check on the swapped copy (``--only
+slack,electrical``) read setup at SS -0.019905 ns at one endpoint, hold met, and 15 slew
+pins over at SS, 2 at TT and FF.

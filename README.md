@@ -7,71 +7,78 @@ I/O fabric over AXI4, one 64-byte beat a cycle in each direction. It is one flat
 at 800 MHz: about 48,000 logic cells, a 45-entry write tracker with dependency and age
 matrices, and 14 SRAM macros, of which eight fakeram_256x128 form the 32 KB payload buffer.
 
-![routed layout of run f3](runs/routed_f3.png)
+![final layout of run f3](runs/final_f3.png)
 
-The picture is the detailed-routed and filled layout of run f3: the payload row on the north
-edge as four slices, the small macros on the south edge, the tracker over the south half and
-the aligner and skid registers in the east strip.
+The picture is the final layout of run f3 after its ECO (`make layout-image`): the payload
+row on the north edge as four slices, the small macros on the south edge, the tracker over
+the south half and the aligner and skid registers in the east strip.
 
 The design is **not signed off**. The RTL is frozen at commit 50ce51c and its outline fixed
-(core 233.064 x 166.590 um, die 237.384 x 170.910 um). Run f3 took it through the clock tree,
-global routing and a detailed route with no violations, but on extracted parasitics it misses
-setup at SS by 168 ps, and the ECO stage that repairs the routed database stopped in its
-incremental global route, so there is no final database, GDS or whole sign-off run.
+(core 233.064 x 166.590 um, die 237.384 x 170.910 um). Run f3 went through every stage to
+GDS, and the whole sign-off run (`make signoff`, recorded in `runs/signoff.csv`) ended
+**SIGNOFF OPEN**: 26 checks passed. Two checks are open: setup at SS misses by 80.9 ps in the tracker's issue
+loop, and 20 pins are over the slew limit at SS. Every other check passed on that database.
+A metal-only threshold-voltage swap after the ECO (`flow/vt_swap.tcl`, added after that run)
+brings setup to -19.9 ps at one endpoint and the slew misses to 15, by sign-off's slack and
+electrical checks on a copy of the database; the whole run has not been repeated on it.
 
 ## Targets and results
 
-Figures come from the runs in `runs/README.md`, all on commit debe214 (RTL 50ce51c), except
-the function figures, which are from commit f4339e9 (the same RTL).
+Figures come from run f3 (RTL 50ce51c, flow of commit a3a1bf2) and the whole sign-off run
+on its ECO database, made at commit a3a1bf2, except where the row names another source.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS | placed +61.2 ps; after the tree +18.9 ps; global route +1.3 ps; routed and extracted -168.1 ps (274 endpoints, issue loop), read alike by sign-off | f1, f3 |
-| hold at SS and FF | met | routed and extracted: SS +8.3 ps, FF -7.9 ps (14 payload write-data pins) | f3 |
+| core clock | 800 MHz (1.25 ns) at SS | placed +61.2 ps; after the tree +18.9 ps; global route +1.3 ps; routed -168.1 ps; after the ECO **-80.9 ps** (80 endpoints, TNS -2.09 ns, issue loop), read alike by sign-off; after the threshold-voltage swap -19.9 ps (1 endpoint), sign-off's slack check on a copy | f3 |
+| hold at SS and FF | met | met: +22.1 ps at SS, +3.5 ps at FF after the ECO; sign-off's hold items pass | f3 |
+| TT and FF setup | met | met (sign-off's slack items) | f3 |
 | idle issue latency | at most 12 cycles | 9 cycles | bench, workload |
 | 64-byte line rate | 100% | 100% | bench, workload |
 | 256-byte line rate | 100% | 100% | bench, workload |
-| standard cells | about 48,000 (ceiling 96,000) | 48,644 logic cells after synthesis; 68,673 cells routed, with about 7,200 hold buffers | f3 |
-| SLVT share | at most 35% of instances | 14.8% routed (`make final-checks`) | f3 |
-| utilization | 52% at the start | 52% from the synthesized area; 59.7% routed, fillers aside | f3 |
-| signals on M1 to M7, power on M8 and M9 | | routed on M2 to M7; sign-off's routing check passes on the filled database (0 violations, shorts or opens) | f3 |
-| port-register skew | 5% of the period or 30 ps of the mean | 24.4 ps at TT, by sign-off's clocks check on the filled database | f3 |
-| clock-pin slew | 60 ps at typical | 55.2 ps at TT, by sign-off's clocks check on the filled database | f3 |
-| slew limit | 0.32 ns | 270 pins over at SS, 34 at TT (routed, before ECO) | f3 |
+| standard cells | about 48,000 (ceiling 96,000) | 48,644 logic cells after synthesis; about 69,000 cells routed, with about 7,350 hold buffers | f3 |
+| SLVT share | at most 35% of instances | 15.0% of 69,105 cells (`make final-checks`); 15.4% after the swap | f3 |
+| utilization | 52% at the start | 52% from the synthesized area; 59.8% after the ECO, fillers aside (`make final-checks`) | f3 |
+| signals on M1 to M7, power on M8 and M9 | | routed on M2 to M7; sign-off's routing check passes (0 violations, shorts or opens) | f3 |
+| port-register skew | 5% of the period or 30 ps of the mean | core_clk 23.8 ps, apb_clk 1.6 ps at TT (sign-off's clocks check); clock-pin slew 55.2 ps at TT, limit 60 | f3 |
+| slew limit | 0.32 ns | 20 pins over at SS, 2 at TT and FF after the ECO (270 at SS before it); 15 at SS after the swap | f3 |
+| static IR drop | 3% per rail | 2.54% on VDD, 2.22% on VSS (sign-off's ir check) | f3 |
+| DRC, LVS | clean | sign-off's drc (258 rules) and lvs checks pass: 0 violations, shorts or opens | f3 |
 | no 256x256 macro | none in any netlist | none, checked after every stage | every stage |
-| static IR drop | 3% per rail | not measured | |
 
 ## Closed and open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst, doc/integration.rst), the review
 table (doc/design_review.rst), the Murphi models (`make model`), the Python reference model,
 the RTL of every unit at full size, frozen at 50ce51c with its outline in `flow/outline.tcl`,
-the testbench (ten runs, all passing, with the three workload figures), signoff's `design`,
-`bench`, `coverage` and `mutants` checks (29 of 30 and 19 of 20 drawn mutants caught), gate
-simulation of the synthesized netlist of 904cf1a, the four-state Icarus run (`make xcheck`),
-the flow through detailed routing with scan and its CI checks, the early sign-off, the
-crossing and allowance tables (crossings and structure pass on the placed database), and the
-project's own scripts: the scan shift simulation through all 16 chains (`make scan-shift`,
-passing on run f3's routed netlist), utilization and SLVT share (`make final-checks`, passing
-on run f3), each seen to fail on a bad input.
+the testbench (ten runs, all passing, with the three workload figures), the flow through
+every stage to GDS (scan, clock tree, global and detailed routing, fill, an ECO on the
+extracted routed database), and every sign-off check of the whole run but the two below:
+lock, design, bench, coverage, mutants, gate simulation, size, equivalence, RTL against the
+final netlist, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC,
+LVS, corners, parasitics, clocks, SDC, constraints and exceptions. The project's own scripts
+ran on the same database after it: the floorplan and scan check (15 core chains of 874 to 875 flip-flops, one APB chain of 86), utilization and SLVT share (`make final-checks`), the scan shift simulation through all 16 chains of the final netlist (`make scan-shift`) and the four-state Icarus run (`make xcheck`), all passing; coverage is 100% of lines and 99.7% of branches, and 29 of 30 and 19 of 20 drawn mutants are caught.
 
 Open, listed with their figures in `signoff/pending`:
-- setup at SS after detailed routing: -168.1 ps in the tracker's issue loop and retirement
-  credits, which global route estimated at +1.3 ps;
-- the ECO stage stopped in its incremental global route (GRT-0116); the corrected script
-  passed that step and was stopped in its detailed route, so there is no final database,
-  GDS, hand-off views or whole sign-off run, and every check that needs them is open;
-- 270 slew misses at SS on the routed database, and 14 hold misses at FF on payload
-  write-data pins;
-- IR drop, DRC, LVS, antennas and the power grid have not been measured; sign-off's clocks,
-  routing and placement checks pass on the filled database, which stands in for the missing
-  final one;
+- setup at SS: -80.9 ps on the database that the whole run judged, in the tracker's issue
+  loop (valid_q to pick_q and issued_q); -19.9 ps at one endpoint after the threshold-voltage
+  swap, whose last path needs a larger ECO buffer and so another reroute;
+- 20 slew misses at SS (15 after the swap), all in the tracker;
+- the ECO's detailed route took 2 hours 37 minutes for 1,692 rerouted nets, and the global-route
+  estimate used before routing is far lighter than the extracted wires in the tracker (+1.3 ps
+  estimated, -168.1 ps extracted), which is why the issue loop was only seen after routing;
 - hold repair inserts about 7,200 buffers after the tree, most of them for the SRAM models'
   hold at their data, mask and address pins;
 - two drawn mutants survive, which no port shows: a reset synchronizer stage stuck at 1
   (apb_regs) and the loss of `alloc_valid`'s reset in the header decoder;
-- the clock-tree and global-route stages of run f3 ran at 4 threads, where `make` runs them
-  at 8; the same result at 8 threads was not checked.
+- the whole sign-off run was made in the persistent build folder, whose stages `make` built
+  from committed files; a rebuild from an empty checkout to GDS (about six hours) was not run.
+  Run f3's clock-tree and global-route stages ran at 4 threads, where `make` runs them at 8,
+  and the ECO database was built by the script of commit a3a1bf2, which wrote it as the final
+  database; the same results from `make` at its own thread counts were not checked;
+- the hand-off views of this database (`make handoff`: LEF, SS and FF Liberty, netlist, GDS
+  and SDC) were written once but not judged by any check; the SPEF was missing from them, as
+  the script asked OpenROAD to write parasitics it had only read, and it now copies the
+  extracted file.
 
 ## Use
 

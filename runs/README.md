@@ -26,4 +26,8 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | f3 | 50ce51c, and a buffer at the clock pin | global route and repair | +1.3 | 0 | +10.0 (FF) | 0 | | 10,693 | [route.rst](route.rst) |
 | f3 | 50ce51c | detailed route and fill, extracted | -168.1 | -20.6 | -7.9 (FF) | | 0 | 10,693 | [route.rst](route.rst) |
 | f3 | 50ce51c | ECO, stopped by congestion in its incremental global route | | | | | | | [route.rst](route.rst) |
+| f3 | 50ce51c | first ECO (new nets timed with no wire), rerouted and extracted | -454.0 | -51.2 | -4.9 (FF) | | 0 | | [route.rst](route.rst) |
+| f3 | 50ce51c | second ECO (sizing rounds on extracted wires, a3a1bf2), rerouted and extracted | -80.9 | -2.1 | +3.5 (FF) | | 0 | 10,711 before hold repair | [route.rst](route.rst) |
+| f3 | 50ce51c | threshold-voltage swap of the ECO database (copy), extracted | -19.9 | -0.02 | +3.5 (FF) | | | | [route.rst](route.rst) |
+| f3 | 50ce51c | whole sign-off run on the ECO database (a3a1bf2): SIGNOFF OPEN, slack and electrical open | -80.9 | -2.1 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
 | f4 | 50ce51c, 0.45 on M2 and 0.35 on M3 | global route, stopped in overflow after 22 extra iterations | | | | overflow | | | [route.rst](route.rst) |
