@@ -112,7 +112,6 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# written before any extraction, which would drop the router's patches
-save_stage final
-write_def $stages/final.def
-write_verilog $stages/final.v
+# written before any extraction, which would drop the router's patches; the final database,
+# DEF and netlist come from the threshold-voltage swap after it
+save_stage eco

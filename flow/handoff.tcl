@@ -30,7 +30,6 @@ set_propagated_clock [all_clocks]
 read_spef $stages/final.spef
 
 write_timing_model -library_name doris_ido_$corner -cell_name doris_ido $handoff/doris_ido_$corner.lib
-write_spef $handoff/doris_ido_$corner.spef
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $handoff/doris_ido.lef
   write_verilog $handoff/doris_ido.v

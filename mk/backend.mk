@@ -39,14 +39,23 @@ $(FLOW_OUT)/filled.key: $(FLOW_OUT)/routed.odb FORCE
 $(FLOW_OUT)/filled.odb: $(FLOW_OUT)/filled.key
 	$(call run_stage,fill,$(call OPENROAD_STAGE,fill))
 
-# ECO on the extracted routed database: the final database and its DEF
+# ECO on the extracted routed database, rerouting what it changes; then a metal-only ECO of
+# threshold-voltage swaps on its extracted parasitics, which writes the final database, its DEF
+# and netlist
 eco: $(FLOW_OUT)/final.odb
 $(FLOW_OUT)/filled.spef: $(FLOW_OUT)/filled.odb flow/extract.tcl
 	$(call run_stage,extract_filled,$(call EXTRACT,filled))
-$(FLOW_OUT)/final.key: $(FLOW_OUT)/filled.odb $(FLOW_OUT)/filled.spef FORCE
+$(FLOW_OUT)/eco.key: $(FLOW_OUT)/filled.odb $(FLOW_OUT)/filled.spef FORCE
 	@$(STAGE_KEY) $@ $(FLOW_OUT)/filled.odb $(FLOW_OUT)/filled.spef flow/eco.tcl $(BACKEND_COMMON)
-$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.key
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.key
 	$(call run_stage,eco,$(call ROUTE_STAGE,eco))
+	$(NO_256X256) $@
+$(FLOW_OUT)/eco.spef: $(FLOW_OUT)/eco.odb flow/extract.tcl
+	$(call run_stage,extract_eco,$(call EXTRACT,eco))
+$(FLOW_OUT)/final.key: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco.spef FORCE
+	@$(STAGE_KEY) $@ $(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco.spef flow/vt_swap.tcl $(BACKEND_COMMON)
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.key
+	$(call run_stage,vt_swap,$(call OPENROAD_STAGE,vt_swap))
 	$(NO_256X256) $@
 
 # timing, clock and electrical reports on the final extracted layout
@@ -72,9 +81,11 @@ layout-image: $(BUILD)/doris_ido_layout.png
 $(BUILD)/doris_ido_layout.png: $(FLOW_OUT)/final.odb
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_OUT)/final.def $@ $(TECH_LEF) $(KIT_LEFS)
 
-# hand-off views: abstract, a timing model and parasitics per corner, netlist, constraints, GDS
+# hand-off views: abstract, a timing model per corner, the extracted parasitics (one file serves
+# both corners: the kit's extraction rules have one corner), netlist, constraints, GDS
 handoff: $(HANDOFF_OUT)/doris_ido_ss.lib $(HANDOFF_OUT)/doris_ido_ff.lib $(FLOW_OUT)/final.gds
 	cp constraints/func.sdc constraints/shift.sdc $(FLOW_OUT)/final.gds $(HANDOFF_OUT)/
+	cp $(FLOW_OUT)/final.spef $(HANDOFF_OUT)/doris_ido.spef
 $(HANDOFF_OUT)/doris_ido_%.lib: $(FLOW_OUT)/final.spef flow/handoff.tcl
 	@mkdir -p $(HANDOFF_OUT)
 	$(call run_stage,handoff_$*,HANDOFF_CORNER=$* HANDOFF_OUT=$(abspath $(HANDOFF_OUT)) \

@@ -18,7 +18,7 @@ The design is **not signed off**. The RTL is frozen at commit 50ce51c and its ou
 GDS, and the whole sign-off run (`make signoff`, recorded in `runs/signoff.csv`) ended
 **SIGNOFF OPEN**: 26 checks passed. Two checks are open: setup at SS misses by 80.9 ps in the tracker's issue
 loop, and 20 pins are over the slew limit at SS. Every other check passed on that database.
-A metal-only threshold-voltage swap after the ECO (`flow/vt_swap.tcl`, added after that run)
+A metal-only threshold-voltage swap after the ECO (`flow/vt_swap.tcl`, added after that run as the flow's last stage, commit VTCOMMIT)
 brings setup to -19.9 ps at one endpoint and the slew misses to 15, by sign-off's slack and
 electrical checks on a copy of the database; the whole run has not been repeated on it.
 
@@ -88,7 +88,7 @@ Open, listed with their figures in `signoff/pending`:
 | `make model` | the two Murphi models (outside CI; installs rumur) |
 | `make bench` | the testbench on Verilator |
 | `make place` | synthesis through detailed placement |
-| `make cts route eco final gds` | the later stages |
+| `make cts route eco final gds` | the later stages: `eco` sizes, buffers and reroutes on the extracted routed database, then swaps threshold voltages without rerouting (`flow/vt_swap.tcl`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/` |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/doris_ido.toml --record`, the floorplan check on the final database, `make final-checks`, `make scan-shift` and `make xcheck` |
 
