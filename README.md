@@ -18,7 +18,7 @@ The design is **not signed off**. The RTL is frozen at commit 50ce51c and its ou
 GDS, and the whole sign-off run (`make signoff`, recorded in `runs/signoff.csv`) ended
 **SIGNOFF OPEN**: 26 checks passed. Two checks are open: setup at SS misses by 80.9 ps in the tracker's issue
 loop, and 20 pins are over the slew limit at SS. Every other check passed on that database.
-A metal-only threshold-voltage swap after the ECO (`flow/vt_swap.tcl`, added after that run as the flow's last stage, commit VTCOMMIT)
+A metal-only threshold-voltage swap after the ECO (`flow/vt_swap.tcl`, added after that run as the flow's last stage, commit 9295115)
 brings setup to -19.9 ps at one endpoint and the slew misses to 15, by sign-off's slack and
 electrical checks on a copy of the database; the whole run has not been repeated on it.
 
