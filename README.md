@@ -75,10 +75,10 @@ Open, listed with their figures in `signoff/pending`:
   Run f3's clock-tree and global-route stages ran at 4 threads, where `make` runs them at 8,
   and the ECO database was built by the script of commit a3a1bf2, which wrote it as the final
   database; the same results from `make` at its own thread counts were not checked;
-- the hand-off views of this database (`make handoff`: LEF, SS and FF Liberty, netlist, GDS
-  and SDC) were written once but not judged by any check; the SPEF was missing from them, as
-  the script asked OpenROAD to write parasitics it had only read, and it now copies the
-  extracted file.
+- the hand-off views (`make handoff`: LEF, SS and FF Liberty, netlist, SPEF, GDS and SDC)
+  were written from the swapped database, and no check has judged them; the first writing
+  lacked the SPEF, as the script asked OpenROAD to write parasitics it had only read, and it
+  now copies the extracted file.
 
 ## Use
 
