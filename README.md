@@ -71,10 +71,12 @@ Open, listed with their figures in `signoff/pending`:
 - two drawn mutants survive, which no port shows: a reset synchronizer stage stuck at 1
   (apb_regs) and the loss of `alloc_valid`'s reset in the header decoder;
 - the whole sign-off run was made in the persistent build folder, whose stages `make` built
-  from committed files; a rebuild from an empty checkout to GDS (about six hours) was not run.
-  Run f3's clock-tree and global-route stages ran at 4 threads, where `make` runs them at 8,
-  and the ECO database was built by the script of commit a3a1bf2, which wrote it as the final
-  database; the same results from `make` at its own thread counts were not checked;
+  from committed files. A rebuild of commit f4fa652 from an empty checkout (`make signoff`,
+  at `make`'s own thread counts, where run f3's clock-tree and global-route stages ran at 4)
+  gave byte-identical stage reports from synthesis through the ECO's three sizing rounds, the
+  same detailed-route violation counts at every iteration, and the same extracted routed
+  parasitics (the file's date line aside); its sign-off verdict on the swapped database is
+  not in this table until recorded in `runs/signoff.csv`;
 - the hand-off views (`make handoff`: LEF, SS and FF Liberty, netlist, SPEF, GDS and SDC)
   were written from the swapped database, and no check has judged them; the first writing
   lacked the SPEF, as the script asked OpenROAD to write parasitics it had only read, and it
