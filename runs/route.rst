@@ -264,3 +264,38 @@ The run took about 32 minutes at 8 threads (the RTL-against-netlist check the lo
 are in ``runs/signoff.csv``. Sign-off's slack check on the swapped copy (``--only
 slack,electrical``) read setup at SS -0.019905 ns at one endpoint, hold met, and 15 slew
 pins over at SS, 2 at TT and FF.
+
+Rebuild from an empty checkout
+------------------------------
+
+``make -j 2 signoff`` in an empty clone of commit f4fa652, with a new build folder, ran every
+stage at ``make``'s thread counts (8, and 14 for detailed routing) and then the whole sign-off
+with ``--record``. It took 6 hours 4 minutes: detailed route 6,938 s, the ECO 10,296 s (its
+reroute most of it), the sign-off command about 31 minutes. Every stage report from synthesis
+through the ECO's sizing rounds was byte-identical to the build folder of run f3, the detailed
+router's violation counts matched at every iteration, and the final netlist and DEF and the
+extracted parasitics matched (the SPEF's date line aside). Excerpt of the log::
+
+    vt_swap: 5 drivers of slew misses swapped, 15 pins over now
+    vt_swap: 283 cells moved to SL, 0 undone for hold at FF
+    swap_after: setup ss WNS -19.9 ps TNS -19.9 ps, hold ss 22.1 ps, hold ff 3.5 ps
+    OPEN  electrical   7 of 13 items passed
+      fail slew/func/SS: 15 pins over; worst u_tracker/place11417/A 0.4377 ns (at most 0.32), u_tracker/_33522_/C 0.3861 ns
+      fail slew/func/TT: 2 pins over; fail slew/func/FF: 2 pins over (and the same in shift)
+    OPEN  slack        38 of 39 items passed
+      fail setup/func/SS: -0.019905 ns, u_tracker/valid_q[7]$_SDFF_PN0_/QN to u_tracker/pick_q[14]$_SDFFE_PN0N_/D; 1 of 28074 endpoints miss
+    PASS  clocks, drc, lvs, ir, power, coverage, mutants and the other groups, 25 in all
+    figures: cell_area_um2=10534 wire_length_um=1.0405e+06 power_mw=95.28 setup_slack_ns=-0.019905 hold_slack_ns=0.003501
+    SIGNOFF OPEN doris_ido (not signed off): 25 passed; open: slack, electrical;
+      not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    check_floorplan: floorplan and scan targets met
+    utilization: pass, 59.8% of the core; slvt share: pass, 15.4% of 69105 standard cells
+    scan_shift: PASS, 16 chains
+    XCHECK PASS
+    make signoff: every step passed
+
+The lock check was not applicable in the clone, which has no locked limits beside its folder,
+so nothing was compared; CI runs it. ``make signoff`` exits 0 with the OPEN verdict, which the sign-off command returns without
+error. The run's figures replaced the earlier ones in ``runs/signoff.csv``; the layout is the
+one pictured in ``runs/final_f3.png``, since the swap changes threshold-voltage layers only.
+

@@ -10,8 +10,8 @@ doris_ido,exceptions,18
 doris_ido,hold_slack_ns,0.003501
 doris_ido,max_delays_ns,11.25
 doris_ido,period_ns,1.25
-doris_ido,power_mw,95.2725
-doris_ido,setup_slack_ns,-0.080906
+doris_ido,power_mw,95.2797
+doris_ido,setup_slack_ns,-0.019905
 doris_ido,synth_cells,53104
 doris_ido,timed_endpoints,57644
 doris_ido,wire_length_um,1.04046e+06

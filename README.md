@@ -14,33 +14,36 @@ row on the north edge as four slices, the small macros on the south edge, the tr
 the south half and the aligner and skid registers in the east strip.
 
 The design is **not signed off**. The RTL is frozen at commit 50ce51c and its outline fixed
-(core 233.064 x 166.590 um, die 237.384 x 170.910 um). Run f3 went through every stage to
-GDS, and the whole sign-off run (`make signoff`, recorded in `runs/signoff.csv`) ended
-**SIGNOFF OPEN**: 26 checks passed. Two checks are open: setup at SS misses by 80.9 ps in the tracker's issue
-loop, and 20 pins are over the slew limit at SS. Every other check passed on that database.
-A metal-only threshold-voltage swap after the ECO (`flow/vt_swap.tcl`, added after that run as the flow's last stage, commit 9295115)
-brings setup to -19.9 ps at one endpoint and the slew misses to 15, by sign-off's slack and
-electrical checks on a copy of the database; the whole run has not been repeated on it.
+(core 233.064 x 166.590 um, die 237.384 x 170.910 um). `make signoff` from an empty checkout
+of commit f4fa652 rebuilt every stage to GDS in 6 hours 4 minutes (run f3 again, byte for byte
+where compared) and ended **SIGNOFF OPEN**: 25 checks passed, and the project's own scripts
+passed. Two checks are open: setup at SS misses by 19.9 ps at one endpoint of the tracker's
+issue loop, and 15 pins are over the slew limit at SS (2 at TT and FF). The lock check was not
+applicable there, as no locked limits lie beside that checkout; it passes in CI and passed in
+the earlier whole run of commit a3a1bf2 (26 checks passed, setup -80.9 ps, before the
+threshold-voltage swap). The make target exits 0 on an OPEN verdict, which the sign-off command
+returns without error; the verdict line is what counts.
 
 ## Targets and results
 
-Figures come from run f3 (RTL 50ce51c, flow of commit a3a1bf2) and the whole sign-off run
-on its ECO database, made at commit a3a1bf2, except where the row names another source.
+Figures come from run f3 (RTL 50ce51c) as rebuilt from an empty checkout of commit f4fa652
+and judged by `make signoff` there (runs/route.rst, 'Rebuild from an empty checkout'),
+except where the row names another source.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS | placed +61.2 ps; after the tree +18.9 ps; global route +1.3 ps; routed -168.1 ps; after the ECO **-80.9 ps** (80 endpoints, TNS -2.09 ns, issue loop), read alike by sign-off; after the threshold-voltage swap -19.9 ps (1 endpoint), sign-off's slack check on a copy | f3 |
+| core clock | 800 MHz (1.25 ns) at SS | placed +61.2 ps; after the tree +18.9 ps; global route +1.3 ps; routed -168.1 ps; after the ECO -80.9 ps (80 endpoints, TNS -2.09 ns, issue loop; whole run of a3a1bf2); after the threshold-voltage swap **-19.9 ps** (1 endpoint, valid_q[7] to pick_q[14]), sign-off's whole run | f3 |
 | hold at SS and FF | met | met: +22.1 ps at SS, +3.5 ps at FF after the ECO; sign-off's hold items pass | f3 |
 | TT and FF setup | met | met (sign-off's slack items) | f3 |
 | idle issue latency | at most 12 cycles | 9 cycles | bench, workload |
 | 64-byte line rate | 100% | 100% | bench, workload |
 | 256-byte line rate | 100% | 100% | bench, workload |
 | standard cells | about 48,000 (ceiling 96,000) | 48,644 logic cells after synthesis; about 69,000 cells routed, with about 7,350 hold buffers | f3 |
-| SLVT share | at most 35% of instances | 15.0% of 69,105 cells (`make final-checks`); 15.4% after the swap | f3 |
+| SLVT share | at most 35% of instances | 15.4% of 69,105 cells after the swap (`make final-checks`); 15.0% before it | f3 |
 | utilization | 52% at the start | 52% from the synthesized area; 59.8% after the ECO, fillers aside (`make final-checks`) | f3 |
 | signals on M1 to M7, power on M8 and M9 | | routed on M2 to M7; sign-off's routing check passes (0 violations, shorts or opens) | f3 |
 | port-register skew | 5% of the period or 30 ps of the mean | core_clk 23.8 ps, apb_clk 1.6 ps at TT (sign-off's clocks check); clock-pin slew 55.2 ps at TT, limit 60 | f3 |
-| slew limit | 0.32 ns | 20 pins over at SS, 2 at TT and FF after the ECO (270 at SS before it); 15 at SS after the swap | f3 |
+| slew limit | 0.32 ns | 15 pins over at SS, 2 at TT and FF after the swap, worst 437.7 ps at u_tracker/place11417/A (20 at SS after the ECO, 270 before it) | f3 |
 | static IR drop | 3% per rail | 2.54% on VDD, 2.22% on VSS (sign-off's ir check) | f3 |
 | DRC, LVS | clean | sign-off's drc (258 rules) and lvs checks pass: 0 violations, shorts or opens | f3 |
 | no 256x256 macro | none in any netlist | none, checked after every stage | every stage |
@@ -53,16 +56,16 @@ the RTL of every unit at full size, frozen at 50ce51c with its outline in `flow/
 the testbench (ten runs, all passing, with the three workload figures), the flow through
 every stage to GDS (scan, clock tree, global and detailed routing, fill, an ECO on the
 extracted routed database), and every sign-off check of the whole run but the two below:
-lock, design, bench, coverage, mutants, gate simulation, size, equivalence, RTL against the
+lock (in CI and the run of a3a1bf2), design, bench, coverage, mutants, gate simulation, size, equivalence, RTL against the
 final netlist, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC,
 LVS, corners, parasitics, clocks, SDC, constraints and exceptions. The project's own scripts
-ran on the same database after it: the floorplan and scan check (15 core chains of 874 to 875 flip-flops, one APB chain of 86), utilization and SLVT share (`make final-checks`), the scan shift simulation through all 16 chains of the final netlist (`make scan-shift`) and the four-state Icarus run (`make xcheck`), all passing; coverage is 100% of lines and 99.7% of branches, and 29 of 30 and 19 of 20 drawn mutants are caught.
+ran on the same database after it in the same `make signoff`: the floorplan and scan check (15 core chains of 874 to 875 flip-flops, one APB chain of 86), utilization and SLVT share (`make final-checks`), the scan shift simulation through all 16 chains of the final netlist (`make scan-shift`) and the four-state Icarus run (`make xcheck`), all passing; coverage is 100% of lines and 99.7% of branches, and 29 of 30 and 19 of 20 drawn mutants are caught.
 
 Open, listed with their figures in `signoff/pending`:
-- setup at SS: -80.9 ps on the database that the whole run judged, in the tracker's issue
-  loop (valid_q to pick_q and issued_q); -19.9 ps at one endpoint after the threshold-voltage
-  swap, whose last path needs a larger ECO buffer and so another reroute;
-- 20 slew misses at SS (15 after the swap), all in the tracker;
+- setup at SS: -19.9 ps at one endpoint of the tracker's issue loop (valid_q[7] to
+  pick_q[14]) on the swapped final database; the last path runs through a BUFx2 that the ECO
+  inserted, which needs a larger buffer and so another reroute;
+- 15 slew misses at SS and 2 at TT and FF, all in the tracker;
 - the ECO's detailed route took 2 hours 37 minutes for 1,692 rerouted nets, and the global-route
   estimate used before routing is far lighter than the extracted wires in the tracker (+1.3 ps
   estimated, -168.1 ps extracted), which is why the issue loop was only seen after routing;
@@ -70,13 +73,12 @@ Open, listed with their figures in `signoff/pending`:
   hold at their data, mask and address pins;
 - two drawn mutants survive, which no port shows: a reset synchronizer stage stuck at 1
   (apb_regs) and the loss of `alloc_valid`'s reset in the header decoder;
-- the whole sign-off run was made in the persistent build folder, whose stages `make` built
-  from committed files. A rebuild of commit f4fa652 from an empty checkout (`make signoff`,
-  at `make`'s own thread counts, where run f3's clock-tree and global-route stages ran at 4)
-  gave byte-identical stage reports from synthesis through the ECO's three sizing rounds, the
-  same detailed-route violation counts at every iteration, and the same extracted routed
-  parasitics (the file's date line aside); its sign-off verdict on the swapped database is
-  not in this table until recorded in `runs/signoff.csv`;
+- the rebuild from an empty checkout (`make signoff` of commit f4fa652, 6 hours 4 minutes at
+  `make`'s own thread counts, where run f3's clock-tree and global-route stages had run at 4)
+  gave byte-identical stage reports from synthesis through the ECO's sizing rounds, the same
+  detailed-route violation counts at every iteration and the same final netlist, DEF and
+  extracted parasitics (date lines aside) as the build folder of run f3. Its lock check was
+  not applicable, since no locked limits lie beside that checkout; CI runs the lock check;
 - the hand-off views (`make handoff`: LEF, SS and FF Liberty, netlist, SPEF, GDS and SDC)
   were written from the swapped database, and no check has judged them; the first writing
   lacked the SPEF, as the script asked OpenROAD to write parasitics it had only read, and it

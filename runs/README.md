@@ -31,3 +31,4 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | f3 | 50ce51c | threshold-voltage swap of the ECO database (copy), extracted | -19.9 | -0.02 | +3.5 (FF) | | | | [route.rst](route.rst) |
 | f3 | 50ce51c | whole sign-off run on the ECO database (a3a1bf2): SIGNOFF OPEN, slack and electrical open | -80.9 | -2.1 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
 | f4 | 50ce51c, 0.45 on M2 and 0.35 on M3 | global route, stopped in overflow after 22 extra iterations | | | | overflow | | | [route.rst](route.rst) |
+| f3 rebuilt | 50ce51c, flow f4fa652 | `make signoff` from an empty checkout: every stage, threshold-voltage swap, whole sign-off (OPEN) | -19.9 | -0.02 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
