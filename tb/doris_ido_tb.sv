@@ -2154,6 +2154,80 @@ module doris_ido_tb;
     check_quiet_state(where);
   endtask
 
+  // rows of a stream's way-0 slot after a core reset, blank before its first write
+  task automatic expect_fresh_rows(input stream_t s, input int sequence_number, input string where);
+    logic [36:0] key;
+    logic [5:0] hash;
+    logic [63:0] alloc_row;
+    logic [63:0] retire_row;
+    logic [63:0] expected_alloc;
+    logic [63:0] expected_retire;
+    key = stream_key(s.pasid_valid, s.pasid, s.requester);
+    hash = hash6(key);
+    expected_alloc = sequence_number < 0 ? 64'd0 : {9'd0, 6'd0, 12'(sequence_number), key};
+    expected_retire = sequence_number < 0 ? 64'd0 : {50'd0, 2'b00, 12'(sequence_number)};
+    read_rows({1'b0, hash[4:0]}, alloc_row, retire_row);
+    if (alloc_row !== expected_alloc || retire_row !== expected_retire)
+      error($sformatf("%s: slot %0d rows %016h and %016h, expected %016h and %016h", where, {1'b0, hash[4:0]},
+          alloc_row, retire_row, expected_alloc, expected_retire));
+  endtask
+
+  // rst_n at each edge of a lone write's way from its header to the AXI output registers
+  task automatic reset_behind_header();
+    stream_t s;
+    tlp_t t;
+    logic [5:0] hash;
+    string where;
+    for (int stage = 0; stage < 8; stage++) begin
+      drain("before a reset behind a header");
+      s = new_stream(-1, -1, chance(50));
+      t = make_tlp(s, 16, 0, 1'b1);
+      send(t);
+      do
+        @(posedge clk);
+      while (!(rx_valid && rx_sop));
+      repeat (stage) @(posedge clk);
+      settle(0.2 + clk_period * 0.5 * real'(random32() % 1000) / 1000.0);
+      rst_n = 1'b0;
+      repeat (4) @(posedge pclk);
+      release_core();
+      where = $sformatf("rst_n %0d edges after a header", stage);
+      after_core_reset(where);
+      if (number_of.exists(t.serial) && u_sb.writes[number_of[t.serial]].issued)
+        error($sformatf("%s: the write cut by rst_n reached AXI", where));
+
+      // the cut write leaves no row, and the next writes start from entry 0 and sequence 0
+      expect_fresh_rows(s, -1, {where, ", cut write"});
+      hash = hash6(stream_key(s.pasid_valid, s.pasid, s.requester));
+      for (int sequence_number = 0; sequence_number < 2; sequence_number++) begin
+        t = make_tlp(s, 16, 0, 1'b1);
+        send(t);
+        drain(where);
+        if (awid_of(t.serial) != int'({1'b0, hash[4:0]}))
+          error($sformatf("%s: write on AXI ID %0d, expected way 0 of set %0d", where, awid_of(t.serial),
+              hash[4:0]));
+        expect_fresh_rows(s, sequence_number, $sformatf("%s, write %0d after it", where, sequence_number));
+      end
+      check_counters(where);
+    end
+  endtask
+
+  // presetn alone leaves the core registers, and the first access after it may be a write
+  task automatic write_after_presetn();
+    set_force_ido(1'b1);
+    for (int round = 0; round < 2; round++) begin
+      cycles(urange(20, 200));
+      apb_reset(4 + round);
+      u_apb.access(1'b1, REG_SLOT_SEL, 32'(round + 40), 4'hF, 1'b1);
+      if (u_apb.last_status != 0 || u_apb.last_error)
+        error($sformatf("APB write in the first cycle after presetn: status %0d pslverr %0d", u_apb.last_status,
+            u_apb.last_error));
+      expect_reg(REG_SLOT_SEL, 32'(round + 40), "SLOT_SEL written in the first cycle after presetn");
+      expect_reg(REG_CTRL, 32'd1, "CTRL kept through presetn");
+    end
+    set_force_ido(1'b0);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     stream_t s;
@@ -2199,6 +2273,7 @@ module doris_ido_tb;
       drain("after rst_n");
       check_counters("after rst_n");
     end
+    reset_behind_header();
 
     // presetn alone in mid-traffic and in mid-access, with an APB access in its first cycle after
     for (int round = 0; round < 3; round++) begin
@@ -2221,6 +2296,7 @@ module doris_ido_tb;
       drain("presetn in mid-traffic");
       check_counters("presetn in mid-traffic");
     end
+    write_after_presetn();
 
     // both together, at the minimum length
     for (int round = 0; round < 2; round++) begin

@@ -145,6 +145,18 @@ module ido_apb_master
     busy = 1'b0;
   endtask
 
+  // no answer from the second edge of presetn on
+  int reset_edges = 0;
+
+  always @(posedge pclk)
+    if (presetn) begin
+      reset_edges = 0;
+    end else begin
+      reset_edges++;
+      if (reset_edges >= 2 && pready)
+        error($sformatf("apb_pready high at the pclk edge %0d of presetn", reset_edges));
+    end
+
   always @(posedge pclk)
     if (!presetn)
       since_release <= 0;
