@@ -58,6 +58,18 @@ $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.key
 	$(call run_stage,vt_swap,$(call OPENROAD_STAGE,vt_swap))
 	$(NO_256X256) $@
 
+# a last sizing ECO on a copy of the final database, rerouting only the nets that it changes;
+# its detailed route stalls at about 1,500 violations, so it stays out of make signoff
+FINAL_ECO_OUT := $(BUILD)/final_eco
+.PHONY: final-eco
+final-eco: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef
+	@mkdir -p $(FINAL_ECO_OUT)/logs $(FINAL_ECO_OUT)/reports
+	ln -sfn $(abspath $(FLOW_OUT))/macros.mk $(FINAL_ECO_OUT)/macros.mk
+	ln -sfn $(abspath $(FLOW_OUT))/final.odb $(FINAL_ECO_OUT)/swapped.odb
+	ln -sfn $(abspath $(FLOW_OUT))/final.spef $(FINAL_ECO_OUT)/swapped.spef
+	set -o pipefail; PROJECT=$(ROOT) FLOW_OUT=$(abspath $(FINAL_ECO_OUT)) OUTLINE=$(abspath $(OUTLINE)) \
+	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/final_eco.tcl 2>&1 | tee $(FINAL_ECO_OUT)/logs/final_eco.log
+
 # timing, clock and electrical reports on the final extracted layout
 final: $(FLOW_OUT)/reports/final.txt
 $(FLOW_OUT)/final.spef: $(FLOW_OUT)/final.odb flow/extract.tcl

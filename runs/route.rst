@@ -299,3 +299,51 @@ so nothing was compared; CI runs it. ``make signoff`` exits 0 with the OPEN verd
 error. The run's figures replaced the earlier ones in ``runs/signoff.csv``; the layout is the
 one pictured in ``runs/final_f3.png``, since the swap changes threshold-voltage layers only.
 
+
+Last sizing ECO on the swapped database
+---------------------------------------
+
+``flow/final_eco.tcl`` reads the swapped database with its extracted parasitics and sizes
+the drivers of the last misses, so that only the nets of the changed cells need routing
+again. Three rounds of ``repair_timing`` (sizing and threshold swaps only, the extracted
+parasitics read again after each) took setup at SS from -19.9 to +10.3 ps on the extracted
+wires. ``repair_design`` could not be used for the slew misses: on this database it stops
+with ``RSZ-0074 Failed to build tree from global routes`` for a net whose load was resized in
+the same incremental global route. The drivers were sized instead, to the SL cell of their
+family whose drive covers the slew ratio, with the wires read again after each round::
+
+    final_eco: u_tracker/wire24690 BUFx2_ASAP7_75t_SL -> BUFx4_ASAP7_75t_SL for 437.7 ps at u_tracker/place11417/A
+    final_eco: u_tracker/_32962_ AND2x4_ASAP7_75t_SL -> AND2x6_ASAP7_75t_SL for 335.9 ps at u_tracker/place9667/A
+    final_eco: slew round 1, 15 pins over, 7 drivers resized
+    final_eco: slew round 2, 1 pins over, 1 drivers resized
+    final_eco: slew round 3, 1 pins over, 1 drivers resized
+    final_eco_repaired: setup ss WNS 10.3 ps TNS 0.0 ps, hold ss 22.1 ps, hold ff 3.5 ps
+
+The one pin left, ``u_tracker/place11417/A`` (347.8 ps behind a BUFx8), sits at the end of a
+wire of about 145 um. The first ECO's ``repair_design`` had placed the buffer that drives it
+(``wire24690``) beside its own driver at (82.9, 13.2) um, with its loads at (141.5, 43.5) and
+(196.7, 44.6) um, and the buffers that drove the other slew misses (``wire24702``,
+``wire24712``) lie 100 to 118 um from their loads in the same way. The stage moves such a
+buffer halfway to its loads. Legalization moved no routed cell by more than 0.11 um, and 15
+cells changed footprint or place, which left 46 nets to route again.
+
+Detailed routing did not converge in either of two runs, both stopped:
+
++-----------------------------------------------+--------+--------+--------+--------+
+| guides kept                                   | iter 0 | iter 1 | iter 2 | iter 3 |
++===============================================+========+========+========+========+
+| 79 changed nets (threshold swaps counted)     | 4,068  | 1,772  | 1,621  | 1,546  |
++-----------------------------------------------+--------+--------+--------+--------+
+| 46 changed nets and 5,813 nets of cells within| 3,855  | 1,795  | 1,627  |        |
+| 1 um of their pins                            |        |        |        |        |
++-----------------------------------------------+--------+--------+--------+--------+
+
+Each first iteration took 15 to 16 minutes and 46 GB at 14 threads, as it still visits every
+worker, and the later ones about 8 minutes. Keeping the neighbours' guides changed nothing,
+so the violations do not come from blocked pin access. The detailed router's violation report
+is written only at the end of a run, and neither run reached it, so their place and kind
+beyond the layer table (M1 spacing, and shorts and end-of-line spacing on M2 to M6) were not
+read. With all 830,022 guides, as in the first ECO, the router reroutes the whole block in
+about 2.5 hours, and the extracted result moved by 60 ps the last time; that did not fit in
+the time left. The stage is kept as ``make final-eco``, which works on a copy of the final
+database and is not part of ``make signoff``; the final database remains the swapped one.

@@ -71,8 +71,17 @@ Open, listed with their figures in `signoff/pending`:
   estimated, -168.1 ps extracted), which is why the issue loop was only seen after routing;
 - hold repair inserts about 7,200 buffers after the tree, most of them for the SRAM models'
   hold at their data, mask and address pins;
-- two drawn mutants survive, which no port shows: a reset synchronizer stage stuck at 1
-  (apb_regs) and the loss of `alloc_valid`'s reset in the header decoder;
+- two drawn mutants survive: the first stage of the clk-side presetn synchronizer in
+  apb_regs stuck at 1, and the loss of `alloc_valid`'s reset in the header decoder. Neither
+  changes a port under legal stimulus, as read from the RTL and seen in simulation: presetn
+  lasts at least 4 pclk cycles, so the request toggle is always 0 when the clk side leaves
+  reset one edge early, and a stray `alloc_valid` only loads state that has no reset and is
+  read under valid bits that the same reset clears. The resets run now cuts a write with
+  rst_n at each edge from its header to the AXI output registers, and this adds checks that
+  the bench lacked but catches neither mutant. A bench that watches the synchronizers and the
+  decoder from inside cannot serve, because the mutant check builds every bench against a
+  flattened netlist without internal names (its build stops on the first hierarchical
+  reference). The check's bars (26 of 30, 14 of 20) are met with 29 and 19;
 - the rebuild from an empty checkout (`make signoff` of commit f4fa652, 6 hours 4 minutes at
   `make`'s own thread counts, where run f3's clock-tree and global-route stages had run at 4)
   gave byte-identical stage reports from synthesis through the ECO's sizing rounds, the same
@@ -88,11 +97,12 @@ Open, listed with their figures in `signoff/pending`:
 
 | command | what it does |
 |---|---|
-| `make ci` (called by `.ci/run`; about 24 minutes on 15 cores, most of it global placement) | signoff `lock,design,bench,mutants,coverage`, the flow through global placement with its checks, the early sign-off and the floorplan check; prints `N passed, N failed` |
+| `make ci` (called by `.ci/run`; about 16 minutes on 15 cores from an empty build folder, most of it synthesis and global placement) | signoff `lock,design,bench,mutants,coverage`, the flow through global placement with its checks, the early sign-off and the floorplan check; prints `N passed, N failed` |
 | `make model` | the two Murphi models (outside CI; installs rumur) |
 | `make bench` | the testbench on Verilator |
 | `make place` | synthesis through detailed placement |
 | `make cts route eco final gds` | the later stages: `eco` sizes, buffers and reroutes on the extracted routed database, then swaps threshold voltages without rerouting (`flow/vt_swap.tcl`) |
+| `make final-eco` | a last sizing ECO on a copy of the final database (`flow/final_eco.tcl`, in `build/final_eco/`), which reroutes only the nets that it changes; its detailed route does not converge yet, so it is not part of `make signoff` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/` |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/doris_ido.toml --record`, the floorplan check on the final database, `make final-checks`, `make scan-shift` and `make xcheck` |
 
