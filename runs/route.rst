@@ -329,14 +329,14 @@ cells changed footprint or place, which left 46 nets to route again.
 
 Detailed routing did not converge in either of two runs, both stopped:
 
-+-----------------------------------------------+--------+--------+--------+--------+
-| guides kept                                   | iter 0 | iter 1 | iter 2 | iter 3 |
-+===============================================+========+========+========+========+
-| 79 changed nets (threshold swaps counted)     | 4,068  | 1,772  | 1,621  | 1,546  |
-+-----------------------------------------------+--------+--------+--------+--------+
-| 46 changed nets and 5,813 nets of cells within| 3,855  | 1,795  | 1,627  |        |
-| 1 um of their pins                            |        |        |        |        |
-+-----------------------------------------------+--------+--------+--------+--------+
++-----------------------------------------------+--------+--------+--------+--------+--------+
+| guides kept                                   | iter 0 | iter 1 | iter 2 | iter 3 | iter 4 |
++===============================================+========+========+========+========+========+
+| 79 changed nets (threshold swaps counted)     | 4,068  | 1,772  | 1,621  | 1,546  | 1,527  |
++-----------------------------------------------+--------+--------+--------+--------+--------+
+| 46 changed nets and 5,813 nets of cells within| 3,855  | 1,795  | 1,627  |        |        |
+| 1 um of their pins                            |        |        |        |        |        |
++-----------------------------------------------+--------+--------+--------+--------+--------+
 
 Each first iteration took 15 to 16 minutes and 46 GB at 14 threads, as it still visits every
 worker, and the later ones about 8 minutes. Keeping the neighbours' guides changed nothing,

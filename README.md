@@ -21,7 +21,9 @@ passed. Two checks are open: setup at SS misses by 19.9 ps at one endpoint of th
 issue loop, and 15 pins are over the slew limit at SS (2 at TT and FF). The lock check was not
 applicable there, as no locked limits lie beside that checkout; it passes in CI and passed in
 the earlier whole run of commit a3a1bf2 (26 checks passed, setup -80.9 ps, before the
-threshold-voltage swap). The make target exits 0 on an OPEN verdict, which the sign-off command
+threshold-voltage swap). A last sizing ECO that reroutes only the nets it changes met both
+limits before routing, but its detailed route did not converge, so the final database is
+still the swapped one (runs/route.rst, 'Last sizing ECO'). The make target exits 0 on an OPEN verdict, which the sign-off command
 returns without error; the verdict line is what counts.
 
 ## Targets and results
@@ -65,7 +67,15 @@ Open, listed with their figures in `signoff/pending`:
 - setup at SS: -19.9 ps at one endpoint of the tracker's issue loop (valid_q[7] to
   pick_q[14]) on the swapped final database; the last path runs through a BUFx2 that the ECO
   inserted, which needs a larger buffer and so another reroute;
-- 15 slew misses at SS and 2 at TT and FF, all in the tracker;
+- 15 slew misses at SS and 2 at TT and FF, all in the tracker, behind buffers that the first
+  ECO placed 100 to 145 um from their loads;
+- the last sizing ECO (`make final-eco`, on a copy) closes both on the extracted wires before
+  routing (setup +10.3 ps, one slew pin left, whose buffer it moves halfway to its loads), with
+  15 cells changed and 46 nets to route again. Its detailed route, which keeps every other
+  wire, stalled at about 1,500 to 1,600 violations after three to five iterations in each of two
+  runs and was stopped; where those violations lie was not read, because the router writes its report
+  only at the end (the stage now writes one after every iteration). Rerouting the whole
+  block, as the first ECO did, takes about 2.5 hours and did not fit;
 - the ECO's detailed route took 2 hours 37 minutes for 1,692 rerouted nets, and the global-route
   estimate used before routing is far lighter than the extracted wires in the tracker (+1.3 ps
   estimated, -168.1 ps extracted), which is why the issue loop was only seen after routing;

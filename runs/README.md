@@ -32,3 +32,5 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | f3 | 50ce51c | whole sign-off run on the ECO database (a3a1bf2): SIGNOFF OPEN, slack and electrical open | -80.9 | -2.1 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
 | f4 | 50ce51c, 0.45 on M2 and 0.35 on M3 | global route, stopped in overflow after 22 extra iterations | | | | overflow | | | [route.rst](route.rst) |
 | f3 rebuilt | 50ce51c, flow f4fa652 | `make signoff` from an empty checkout: every stage, threshold-voltage swap, whole sign-off (OPEN) | -19.9 | -0.02 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
+| f3 final-eco | 50ce51c | last sizing ECO on the swapped database, before routing (extracted wires, 15 cells changed) | +10.3 | 0 | +3.5 (FF) | | | 10,737 | [route.rst](route.rst) |
+| f3 final-eco | 50ce51c | its detailed route of 79, then 46 changed nets, every other wire kept; stalled and stopped after five and three iterations in two runs | | | | | 1,527 and 1,627 | | [route.rst](route.rst) |
