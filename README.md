@@ -107,7 +107,7 @@ Open, listed with their figures in `signoff/pending`:
 
 | command | what it does |
 |---|---|
-| `make ci` (called by `.ci/run`; about 16 minutes on 15 cores from an empty build folder, most of it synthesis and global placement) | signoff `lock,design,bench,mutants,coverage`, the flow through global placement with its checks, the early sign-off and the floorplan check; prints `N passed, N failed` |
+| `make ci` (called by `.ci/run`; about 15 minutes on 15 cores from an empty build folder, most of it synthesis and global placement) | signoff `lock,design,bench,mutants,coverage`, the flow through global placement with its checks, the early sign-off and the floorplan check; prints `N passed, N failed` |
 | `make model` | the two Murphi models (outside CI; installs rumur) |
 | `make bench` | the testbench on Verilator |
 | `make place` | synthesis through detailed placement |
