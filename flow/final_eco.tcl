@@ -234,7 +234,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $stages/
 # The detailed router routes again every net that has a guide, and with all 830,022 guides
 # the first ECO rerouted the whole block. Only the changed nets and the nets of cells within
 # reach of their pins keep their guides here; every other net keeps its extracted wire. The
-# router still stalls at about 1,500 violations, with or without the neighbours' guides.
+# router still stalls at about 1,500 violations, most of them on unchanged clock nets whose
+# guides were cleared (M1 and M2 spacing at the register pins).
 set reach [expr {1 * [$block getDbUnitsPerMicron]}]
 set bucket [expr {10 * [$block getDbUnitsPerMicron]}]
 set windows {}

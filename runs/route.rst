@@ -340,10 +340,21 @@ Detailed routing did not converge in either of two runs, both stopped:
 
 Each first iteration took 15 to 16 minutes and 46 GB at 14 threads, as it still visits every
 worker, and the later ones about 8 minutes. Keeping the neighbours' guides changed nothing,
-so the violations do not come from blocked pin access. The detailed router's violation report
-is written only at the end of a run, and neither run reached it, so their place and kind
-beyond the layer table (M1 spacing, and shorts and end-of-line spacing on M2 to M6) were not
-read. With all 830,022 guides, as in the first ECO, the router reroutes the whole block in
+so the violations do not come from blocked pin access. A third run of the second kind wrote
+the router's violation report after each iteration (``-drc_report_iter_step 1``) and was
+stopped after the first. Its 1,795 violations are mostly metal spacing on M1 and M2 (1,552;
+766 on M1, 820 on M2), and 1,364 of them name one of 205 clock nets of the far-register
+buffers (``clknet_far_*``), against the VDD and VSS rails or the register pins beside them::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:clknet_far_13816634
+        bbox = (9.1080, 8.6060) - (9.1350, 8.6310) on Layer M1
+    violation type: Metal Spacing
+        srcs: inst:u_tracker/g_row\[1\].requester_r\[7\]$_DFF_P_ net:clknet_far_13816634
+
+None of these clock nets was changed by the ECO; all had lost their guides. The next run
+should keep the guides of every clock net, so that the router may rework their pin access,
+and judge the result from the first iteration's report before routing on. With all 830,022 guides, as in the first ECO, the router reroutes the whole block in
 about 2.5 hours, and the extracted result moved by 60 ps the last time; that did not fit in
 the time left. The stage is kept as ``make final-eco``, which works on a copy of the final
 database and is not part of ``make signoff``; the final database remains the swapped one.

@@ -73,9 +73,11 @@ Open, listed with their figures in `signoff/pending`:
   routing (setup +10.3 ps, one slew pin left, whose buffer it moves halfway to its loads), with
   15 cells changed and 46 nets to route again. Its detailed route, which keeps every other
   wire, stalled at about 1,500 to 1,600 violations after three to five iterations in each of two
-  runs and was stopped; where those violations lie was not read, because the router writes its report
-  only at the end (the stage now writes one after every iteration). Rerouting the whole
-  block, as the first ECO did, takes about 2.5 hours and did not fit;
+  runs and was stopped. A third run's report after its first iteration puts 1,364 of its 1,795
+  violations on 205 unchanged clock nets of the far-register buffers (M1 and M2 spacing
+  against the rails and register pins), which had lost their guides; keeping the clock nets'
+  guides is the next step. Rerouting the whole block, as the first ECO did, takes about
+  2.5 hours and did not fit;
 - the ECO's detailed route took 2 hours 37 minutes for 1,692 rerouted nets, and the global-route
   estimate used before routing is far lighter than the extracted wires in the tracker (+1.3 ps
   estimated, -168.1 ps extracted), which is why the issue loop was only seen after routing;

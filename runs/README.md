@@ -34,3 +34,4 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | f3 rebuilt | 50ce51c, flow f4fa652 | `make signoff` from an empty checkout: every stage, threshold-voltage swap, whole sign-off (OPEN) | -19.9 | -0.02 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
 | f3 final-eco | 50ce51c | last sizing ECO on the swapped database, before routing (extracted wires, 15 cells changed) | +10.3 | 0 | +3.5 (FF) | | | 10,737 | [route.rst](route.rst) |
 | f3 final-eco | 50ce51c | its detailed route of 79, then 46 changed nets, every other wire kept; stalled and stopped after five and three iterations in two runs | | | | | 1,527 and 1,627 | | [route.rst](route.rst) |
+| f3 final-eco | 50ce51c | third detailed route of the same ECO, stopped after its first iteration to read the violation report: 1,364 of 1,795 on 205 unchanged clock nets | | | | | 1,795 | | [route.rst](route.rst) |
