@@ -1,25 +1,29 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-# last timing ECO on the extracted swapped database; the margins are small because every
-# untouched net keeps its extracted wire
+# A round of the last timing ECO on an extracted routed database: ECO_IN names the database
+# and its parasitics, ECO_OUT the round, whose database before routing (ECO_OUT_placed) and
+# list of changed nets (ECO_OUT_nets.txt) flow/final_eco_route.tcl takes on. The margins are
+# small because every untouched net keeps its extracted wire.
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
 set final_setup_margin 10
 set final_slew_target 290.0
 set final_sizing_rounds 3
 set final_hold_margin 0
 
 read_libraries
-read_db $stages/swapped.odb
+read_db $stages/$eco_in.odb
 set block [ord::get_db_block]
 foreach corner {ss ff} {
-  read_spef -corner $corner $stages/swapped.spef
+  read_spef -corner $corner $stages/$eco_in.spef
 }
 read_backend_constraints
 foreach corner {ss ff} {
-  read_spef -corner $corner $stages/swapped.spef
+  read_spef -corner $corner $stages/$eco_in.spef
 }
-report_stage final_eco_before
-report_check_types -max_slew -violators > $stages/reports/final_eco_slew_before.txt
+report_stage ${eco_out}_eco_before
+report_check_types -max_slew -violators > $stages/reports/${eco_out}_eco_slew_before.txt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # cells as routed; a threshold-voltage swap keeps the footprint and every wire
@@ -38,7 +42,7 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner {ss ff} {
-  read_spef -corner $corner $stages/swapped.spef
+  read_spef -corner $corner $stages/$eco_in.spef
 }
 
 # setup by sizing alone; a resized cell keeps its pin and net names, so its nets take their
@@ -47,9 +51,9 @@ for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
   repair_timing -setup -setup_margin $final_setup_margin -repair_tns 100 -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
   foreach corner {ss ff} {
-    read_spef -corner $corner $stages/swapped.spef
+    read_spef -corner $corner $stages/$eco_in.spef
   }
-  report_stage final_eco_sizing_$round
+  report_stage ${eco_out}_eco_sizing_$round
 }
 
 # slew by driver sizing: repair_design stops on this database with RSZ-0074, as it cannot
@@ -98,23 +102,23 @@ proc size_slew_drivers {report target_ps} {
         }
       }
       if {$best ne ""} {
-        puts "final_eco: $cell_name $lib -> $best for [format %.1f $slew] ps at $name"
+        puts "$::eco_out eco: $cell_name $lib -> $best for [format %.1f $slew] ps at $name"
         replace_cell $cell_name $best
         dict set resized $cell_name $best
       }
     }
   }
   if {$parsed != $over} {
-    error "final_eco: $over slew misses reported, $parsed parsed"
+    error "$::eco_out eco: $over slew misses reported, $parsed parsed"
   }
   return [list $over [dict size $resized]]
 }
 
 for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
-  lassign [size_slew_drivers $stages/reports/final_eco_slew_$round.txt $final_slew_target] over count
-  puts "final_eco: slew round $round, $over pins over, $count drivers resized"
+  lassign [size_slew_drivers $stages/reports/${eco_out}_eco_slew_$round.txt $final_slew_target] over count
+  puts "$eco_out eco: slew round $round, $over pins over, $count drivers resized"
   foreach corner {ss ff} {
-    read_spef -corner $corner $stages/swapped.spef
+    read_spef -corner $corner $stages/$eco_in.spef
   }
   if {$count == 0} {
     break
@@ -125,19 +129,19 @@ for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
 repair_timing -setup -setup_margin $final_setup_margin -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 foreach corner {ss ff} {
-  read_spef -corner $corner $stages/swapped.spef
+  read_spef -corner $corner $stages/$eco_in.spef
 }
 if {[sta::worst_slack_scene [sta::find_scene ff] min] < 0 || [sta::worst_slack_scene [sta::find_scene ss] min] < 0} {
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 1 -verbose
 }
-report_stage final_eco_repaired
-report_check_types -max_slew -violators > $stages/reports/final_eco_slew_estimated.txt
+report_stage ${eco_out}_eco_repaired
+report_check_types -max_slew -violators > $stages/reports/${eco_out}_eco_slew_estimated.txt
 
 # a long wire that a buffer of the first ECO drives from its input's end keeps its slew at
 # the far loads however large the buffer, so the buffer moves halfway to its loads; its two
 # nets are routed again and are timed only once extracted
-set stream [open $stages/reports/final_eco_slew_estimated.txt]
+set stream [open $stages/reports/${eco_out}_eco_slew_estimated.txt]
 set moved {}
 foreach line [split [read $stream] "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
@@ -168,7 +172,7 @@ foreach line [split [read $stream] "\n"] {
     set load_y [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / [llength $loads]}]
     set x [expr {([lindex $source 0] + $load_x) / 2}]
     set y [expr {([lindex $source 1] + $load_y) / 2}]
-    puts "final_eco: [$inst getName] moves from [$inst getLocation] to $x $y for $name"
+    puts "$eco_out eco: [$inst getName] moves from [$inst getLocation] to $x $y for $name"
     $inst setLocation $x $y
     dict set moved [$inst getName] 1
   }
@@ -204,7 +208,7 @@ foreach inst [$block getInsts] {
     set largest_name $name
   }
 }
-puts [format "final_eco: largest move of a routed cell %.2f um (%s)" $largest $largest_name]
+puts [format "$eco_out eco: largest move of a routed cell %.2f um (%s)" $largest $largest_name]
 
 # nets of changed cells
 set touched {}
@@ -223,75 +227,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "final_eco: $changed cells new, resized to another footprint or moved, [dict size $touched] nets routed again"
+puts "$eco_out eco: $changed cells new, resized to another footprint or moved, [dict size $touched] nets routed again"
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $stages/reports/congestion_final_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $stages/reports/congestion_${eco_out}_eco.rpt
 
-# The detailed router routes again every net that has a guide, and with all 830,022 guides
-# the first ECO rerouted the whole block. Only the changed nets and the nets of cells within
-# reach of their pins keep their guides here; every other net keeps its extracted wire. The
-# router still stalls at about 1,500 violations, most of them on unchanged clock nets whose
-# guides were cleared (M1 and M2 spacing at the register pins).
-set reach [expr {1 * [$block getDbUnitsPerMicron]}]
-set bucket [expr {10 * [$block getDbUnitsPerMicron]}]
-set windows {}
-foreach net [dict values $touched] {
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    set window [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                  [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    for {set column [expr {[lindex $window 0] / $bucket - 1}]} {$column <= [lindex $window 2] / $bucket} {incr column} {
-      for {set row [expr {[lindex $window 1] / $bucket - 1}]} {$row <= [lindex $window 3] / $bucket} {incr row} {
-        dict lappend windows "$column $row" $window
-      }
-    }
-  }
+# the changed nets for the route stage; every net keeps its guides in the database
+set stream [open $stages/${eco_out}_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $stream $name
 }
-set neighbours $touched
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]"
-  if {![dict exists $windows $key]} {
-    continue
-  }
-  foreach window [dict get $windows $key] {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set neighbours [$net getName] $net
-        }
-      }
-      break
-    }
-  }
-}
-set cleared 0
-foreach net [$block getNets] {
-  if {![dict exists $neighbours [$net getName]] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "final_eco: [dict size $neighbours] nets keep their guides, guides cleared on $cleared routed nets"
-
-detailed_route -output_drc $stages/reports/final_eco_route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $detail_route_iterations -verbose 1
-check_antennas -report_file $stages/reports/final_eco_antennas.txt
-
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# written before any extraction, which would drop the router's patches
-save_stage final
-write_def $stages/final.def
-write_verilog $stages/final.v
+close $stream
+save_stage ${eco_out}_placed

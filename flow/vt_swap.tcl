@@ -130,7 +130,5 @@ check_placement -verbose
 global_connect
 report_stage swap_after
 
-# written before any extraction
-save_stage final
-write_def $stages/final.def
-write_verilog $stages/final.v
+# written before any extraction; flow/final_eco.tcl takes it on
+save_stage swapped

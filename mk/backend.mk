@@ -39,9 +39,10 @@ $(FLOW_OUT)/filled.key: $(FLOW_OUT)/routed.odb FORCE
 $(FLOW_OUT)/filled.odb: $(FLOW_OUT)/filled.key
 	$(call run_stage,fill,$(call OPENROAD_STAGE,fill))
 
-# ECO on the extracted routed database, rerouting what it changes; then a metal-only ECO of
-# threshold-voltage swaps on its extracted parasitics, which writes the final database, its DEF
-# and netlist
+# ECO on the extracted routed database, rerouting what it changes; a metal-only ECO of
+# threshold-voltage swaps on its extracted parasitics; then two rounds of a last sizing ECO on
+# the extracted wires, each rerouting only the nets that it changes; the second writes the
+# final database, its DEF and netlist
 eco: $(FLOW_OUT)/final.odb
 $(FLOW_OUT)/filled.spef: $(FLOW_OUT)/filled.odb flow/extract.tcl
 	$(call run_stage,extract_filled,$(call EXTRACT,filled))
@@ -52,23 +53,32 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.key
 	$(NO_256X256) $@
 $(FLOW_OUT)/eco.spef: $(FLOW_OUT)/eco.odb flow/extract.tcl
 	$(call run_stage,extract_eco,$(call EXTRACT,eco))
-$(FLOW_OUT)/final.key: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco.spef FORCE
+$(FLOW_OUT)/swapped.key: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco.spef FORCE
 	@$(STAGE_KEY) $@ $(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco.spef flow/vt_swap.tcl $(BACKEND_COMMON)
-$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.key
+$(FLOW_OUT)/swapped.odb: $(FLOW_OUT)/swapped.key
 	$(call run_stage,vt_swap,$(call OPENROAD_STAGE,vt_swap))
-	$(NO_256X256) $@
+$(FLOW_OUT)/swapped.spef: $(FLOW_OUT)/swapped.odb flow/extract.tcl
+	$(call run_stage,extract_swapped,$(call EXTRACT,swapped))
 
-# a last sizing ECO on a copy of the final database, rerouting only the nets that it changes;
-# its detailed route stalls at about 1,500 violations, so it stays out of make signoff
-FINAL_ECO_OUT := $(BUILD)/final_eco
-.PHONY: final-eco
-final-eco: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef
-	@mkdir -p $(FINAL_ECO_OUT)/logs $(FINAL_ECO_OUT)/reports
-	ln -sfn $(abspath $(FLOW_OUT))/macros.mk $(FINAL_ECO_OUT)/macros.mk
-	ln -sfn $(abspath $(FLOW_OUT))/final.odb $(FINAL_ECO_OUT)/swapped.odb
-	ln -sfn $(abspath $(FLOW_OUT))/final.spef $(FINAL_ECO_OUT)/swapped.spef
-	set -o pipefail; PROJECT=$(ROOT) FLOW_OUT=$(abspath $(FINAL_ECO_OUT)) OUTLINE=$(abspath $(OUTLINE)) \
-	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/final_eco.tcl 2>&1 | tee $(FINAL_ECO_OUT)/logs/final_eco.log
+# a round of the last sizing ECO: $(1) is the database that it reads with its parasitics, $(2)
+# the round, whose database it writes; the sized round's routing leaves a few slews that only
+# its extracted wires show, which the final round mends
+define final_eco_round
+$$(FLOW_OUT)/$(2)_placed.key: $$(FLOW_OUT)/$(1).odb $$(FLOW_OUT)/$(1).spef FORCE
+	@$$(STAGE_KEY) $$@ $$(FLOW_OUT)/$(1).odb $$(FLOW_OUT)/$(1).spef flow/final_eco.tcl $$(BACKEND_COMMON)
+$$(FLOW_OUT)/$(2)_placed.odb: $$(FLOW_OUT)/$(2)_placed.key
+	$$(call run_stage,$(2)_eco,ECO_IN=$(1) ECO_OUT=$(2) $$(call ROUTE_STAGE,final_eco))
+$$(FLOW_OUT)/$(2).key: $$(FLOW_OUT)/$(2)_placed.odb FORCE
+	@$$(STAGE_KEY) $$@ $$(FLOW_OUT)/$(2)_placed.odb $$(FLOW_OUT)/$(2)_nets.txt \
+	  flow/final_eco_route.tcl $$(BACKEND_COMMON)
+$$(FLOW_OUT)/$(2).odb: $$(FLOW_OUT)/$(2).key
+	$$(call run_stage,$(2)_route,ECO_OUT=$(2) $$(call ROUTE_STAGE,final_eco_route))
+	$$(NO_256X256) $$@
+endef
+$(eval $(call final_eco_round,swapped,sized))
+$(FLOW_OUT)/sized.spef: $(FLOW_OUT)/sized.odb flow/extract.tcl
+	$(call run_stage,extract_sized,$(call EXTRACT,sized))
+$(eval $(call final_eco_round,sized,final))
 
 # timing, clock and electrical reports on the final extracted layout
 final: $(FLOW_OUT)/reports/final.txt

@@ -303,9 +303,12 @@ one pictured in ``runs/final_f3.png``, since the swap changes threshold-voltage 
 Last sizing ECO on the swapped database
 ---------------------------------------
 
-``flow/final_eco.tcl`` reads the swapped database with its extracted parasitics and sizes
+``flow/final_eco.tcl`` reads a routed database with its extracted parasitics and sizes
 the drivers of the last misses, so that only the nets of the changed cells need routing
-again. Three rounds of ``repair_timing`` (sizing and threshold swaps only, the extracted
+again; ``flow/final_eco_route.tcl`` routes those nets and writes the round's database. The
+flow runs two rounds: ``sized`` on the swapped database, and ``final`` on the extracted
+``sized`` database, which writes the final database, DEF and netlist. The figures below up to
+the first detailed route are from the first round. Three rounds of ``repair_timing`` (sizing and threshold swaps only, the extracted
 parasitics read again after each) took setup at SS from -19.9 to +10.3 ps on the extracted
 wires. ``repair_design`` could not be used for the slew misses: on this database it stops
 with ``RSZ-0074 Failed to build tree from global routes`` for a net whose load was resized in
@@ -327,7 +330,7 @@ wire of about 145 um. The first ECO's ``repair_design`` had placed the buffer th
 buffer halfway to its loads. Legalization moved no routed cell by more than 0.11 um, and 15
 cells changed footprint or place, which left 46 nets to route again.
 
-Detailed routing did not converge in either of two runs, both stopped:
+Detailed routing of the first round did not converge in three runs, all stopped:
 
 +-----------------------------------------------+--------+--------+--------+--------+--------+
 | guides kept                                   | iter 0 | iter 1 | iter 2 | iter 3 | iter 4 |
@@ -337,14 +340,14 @@ Detailed routing did not converge in either of two runs, both stopped:
 | 46 changed nets and 5,813 nets of cells within| 3,855  | 1,795  | 1,627  |        |        |
 | 1 um of their pins                            |        |        |        |        |        |
 +-----------------------------------------------+--------+--------+--------+--------+--------+
+| the same and all 1,925 further clock nets     | 3,803  | 1,790  |        |        |        |
++-----------------------------------------------+--------+--------+--------+--------+--------+
 
-Each first iteration took 15 to 16 minutes and 46 GB at 14 threads, as it still visits every
-worker, and the later ones about 8 minutes. Keeping the neighbours' guides changed nothing,
-so the violations do not come from blocked pin access. A third run of the second kind wrote
-the router's violation report after each iteration (``-drc_report_iter_step 1``) and was
-stopped after the first. Its 1,795 violations are mostly metal spacing on M1 and M2 (1,552;
-766 on M1, 820 on M2), and 1,364 of them name one of 205 clock nets of the far-register
-buffers (``clknet_far_*``), against the VDD and VSS rails or the register pins beside them::
+Each first iteration took 15 to 16 minutes and 46 GB at 14 threads, and the later ones about
+8 minutes. A run of the second kind wrote the router's violation report after each iteration
+(``-drc_report_iter_step 1``): 1,364 of the 1,795 violations after the first iteration named
+one of 205 clock nets, against the VDD and VSS rails or the register pins beside them, mostly
+metal spacing on M1 and M2::
 
     violation type: Metal Spacing
         srcs: net:VSS net:clknet_far_13816634
@@ -352,9 +355,40 @@ buffers (``clknet_far_*``), against the VDD and VSS rails or the register pins b
     violation type: Metal Spacing
         srcs: inst:u_tracker/g_row\[1\].requester_r\[7\]$_DFF_P_ net:clknet_far_13816634
 
-None of these clock nets was changed by the ECO; all had lost their guides. The next run
-should keep the guides of every clock net, so that the router may rework their pin access,
-and judge the result from the first iteration's report before routing on. With all 830,022 guides, as in the first ECO, the router reroutes the whole block in
-about 2.5 hours, and the extracted result moved by 60 ps the last time; that did not fit in
-the time left. The stage is kept as ``make final-eco``, which works on a copy of the final
-database and is not part of ``make signoff``; the final database remains the swapped one.
+Keeping every clock net's guides (third row) changed nothing, so the cause was not lost
+guides. The clock nets were listed from the final database with their non-default rules. Of
+the 186 that carry the tree's rule (``CTS_NDR_*``, double spacing), 181 were among the
+violators in the third run's report after its first iteration: all 62 far-register leaf nets (made by ``insert_buffer`` from a trunk net, whose
+rule they inherited), 116 of the 120 root nets behind the clock gates, the two root nets of
+``core_clk`` and the port net. Of the 1,765 clock nets without a rule, 23 were. The wires of a rule net break
+its double spacing at the register clock pins once they are read back rather than routed,
+although the first ECO's full detailed route had left no violation. The route stage therefore
+drops the rule of every net that is not routed again; the layout check of the sign-off
+command knows no such rule, and notes that it holds non-default-rule nets to the LEF's
+spacing. With that, the first round routed clean in seven iterations and 25.8 minutes
+(peak 32.5 GB)::
+
+    sized route: 5859 nets keep their guides, guides cleared on 64475 routed nets, 310 of them drop their non-default rule
+    [INFO DRT-0199]   Number of violations = 2430.
+    [INFO DRT-0199]   Number of violations = 392.
+    [INFO DRT-0199]   Number of violations = 234.
+    [INFO DRT-0199]   Number of violations = 18.
+    [INFO DRT-0199]   Number of violations = 12.
+    [INFO DRT-0199]   Number of violations = 12.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+(The log line is quoted with the round's present name; the run printed it as ``final_eco_route``,
+from the script before it was given rounds.) The whole sign-off run of ``make signoff`` on this
+first round's database, as the final one, read setup met at every corner (SS +2.9 ps, TT
++134.1, FF +184.6), hold met (SS +22.1, FF +3.5), 0 DRC violations, and two pins over the
+slew limit at SS only::
+
+    fail slew/func/SS: 2 pins over; worst u_tracker/_29569_/A1 0.3278 ns (at most 0.32), u_tracker/place13282/A 0.3244 ns (at most 0.32)
+
+Its verdict was SIGNOFF FAIL, because the pending row for slack now stood over a passing
+check (the sign-off command requires such a row to be removed), with electrical open and 26
+checks passed. The project's own scripts passed. The first pin's driver (``wire24712``) had been
+sized for the estimated wire, and the rerouted wires came out longer than their estimate. The
+second round reads the extracted wires of every net, the changed ones too.
+

@@ -69,15 +69,15 @@ Open, listed with their figures in `signoff/pending`:
   inserted, which needs a larger buffer and so another reroute;
 - 15 slew misses at SS and 2 at TT and FF, all in the tracker, behind buffers that the first
   ECO placed 100 to 145 um from their loads;
-- the last sizing ECO (`make final-eco`, on a copy) closes both on the extracted wires before
-  routing (setup +10.3 ps, one slew pin left, whose buffer it moves halfway to its loads), with
-  15 cells changed and 46 nets to route again. Its detailed route, which keeps every other
-  wire, stalled at about 1,500 to 1,600 violations after three to five iterations in each of two
-  runs and was stopped. A third run's report after its first iteration puts 1,364 of its 1,795
-  violations on 205 unchanged clock nets of the far-register buffers (M1 and M2 spacing
-  against the rails and register pins), which had lost their guides; keeping the clock nets'
-  guides is the next step. Rerouting the whole block, as the first ECO did, takes about
-  2.5 hours and did not fit;
+- the last sizing ECO is now part of the flow, in two rounds that reroute only the nets
+  they change (runs/route.rst, 'Last sizing ECO'). Its detailed route had stalled at about
+  1,600 violations on clock nets that carry the tree's non-default rule; with that rule
+  dropped on every net that is not routed again, the first round routed clean in seven
+  iterations. The whole sign-off run on the first round's database met setup at every corner
+  (SS +2.9 ps) and left 2 pins over the slew limit at SS (327.8 and 324.4 ps); its verdict was
+  FAIL only because the pending row for slack stood over a passing check. The second round,
+  which mends those slews on the extracted wires, had not yet been judged when this was
+  written, and the pending rows are removed ahead of it;
 - the ECO's detailed route took 2 hours 37 minutes for 1,692 rerouted nets, and the global-route
   estimate used before routing is far lighter than the extracted wires in the tracker (+1.3 ps
   estimated, -168.1 ps extracted), which is why the issue loop was only seen after routing;
@@ -113,8 +113,7 @@ Open, listed with their figures in `signoff/pending`:
 | `make model` | the two Murphi models (outside CI; installs rumur) |
 | `make bench` | the testbench on Verilator |
 | `make place` | synthesis through detailed placement |
-| `make cts route eco final gds` | the later stages: `eco` sizes, buffers and reroutes on the extracted routed database, then swaps threshold voltages without rerouting (`flow/vt_swap.tcl`) |
-| `make final-eco` | a last sizing ECO on a copy of the final database (`flow/final_eco.tcl`, in `build/final_eco/`), which reroutes only the nets that it changes; its detailed route does not converge yet, so it is not part of `make signoff` |
+| `make cts route eco final gds` | the later stages: `eco` sizes, buffers and reroutes on the extracted routed database, then swaps threshold voltages without rerouting (`flow/vt_swap.tcl`), then runs two rounds of a last sizing ECO that reroute only the nets they change (`flow/final_eco.tcl`, `flow/final_eco_route.tcl`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/` |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/doris_ido.toml --record`, the floorplan check on the final database, `make final-checks`, `make scan-shift` and `make xcheck` |
 
