@@ -70,15 +70,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# guides and rules of the nets not routed again, put back after routing: the next round's
+# incremental global route needs every net's guides (with only a few thousand nets' guides,
+# estimate_parasitics -global_routing stops with EST-0005), and the database keeps the tree's
+# rules
 set cleared 0
 set rules_dropped 0
+set saved_guides {}
+set saved_rules {}
 foreach net [$block getNets] {
   if {[dict exists $neighbours [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
+  set rows {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend rows [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+                    [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set saved_guides [$net getName] $rows
   $net clearGuides
   incr cleared
   if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set saved_rules [$net getName] [$net getNonDefaultRule]
     $net setNonDefaultRule NULL
     incr rules_dropped
   }
@@ -93,6 +108,22 @@ if {[dict size $touched] > 0} {
   puts "$eco_out route: no net changed, nothing routed"
 }
 check_antennas -report_file $stages/reports/${eco_out}_antennas.txt
+
+set restored 0
+dict for {name rows} $saved_guides {
+  set net [$block findNet $name]
+  foreach row $rows {
+    lassign $row layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect box $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+    incr restored
+  }
+}
+dict for {name rule} $saved_rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+puts "$eco_out route: $restored guides and [dict size $saved_rules] non-default rules put back"
 
 filler_placement $fill_cells
 check_placement -verbose

@@ -36,4 +36,4 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | f3 final-eco | 50ce51c | its detailed route of 79, then 46 changed nets, every other wire kept; stalled and stopped after five and three iterations in two runs | | | | | 1,527 and 1,627 | | [route.rst](route.rst) |
 | f3 final-eco | 50ce51c | third detailed route of the same ECO, stopped after its first iteration to read the violation report: 1,364 of 1,795 on 205 unchanged clock nets | | | | | 1,795 | | [route.rst](route.rst) |
 | f3 final-eco | 50ce51c | fourth detailed route of the same ECO, every clock net's guides kept as well, stopped after its first iteration: 1,326 violations still on clock nets, 181 of them nets with the tree's non-default rule | | | | | 1,790 | | [route.rst](route.rst) |
-| f3 sized | 50ce51c, flow of this row's commit | first round of the last sizing ECO in the flow, nets not routed again without their non-default rule: routed clean in seven iterations; whole sign-off run FAIL (stale pending row for slack), electrical open with 2 slew pins at SS | +2.9 | 0 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
+| f3 sized | 50ce51c, flow of 4a79516 before its rounds were named | first round of the last sizing ECO in the flow, nets not routed again without their non-default rule: routed clean in seven iterations; whole sign-off run FAIL (stale pending row for slack), electrical open with 2 slew pins at SS | +2.9 | 0 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
