@@ -40,9 +40,9 @@ $(FLOW_OUT)/filled.odb: $(FLOW_OUT)/filled.key
 	$(call run_stage,fill,$(call OPENROAD_STAGE,fill))
 
 # ECO on the extracted routed database, rerouting what it changes; a metal-only ECO of
-# threshold-voltage swaps on its extracted parasitics; then two rounds of a last sizing ECO on
-# the extracted wires, each rerouting only the nets that it changes; the second writes the
-# final database, its DEF and netlist
+# threshold-voltage swaps on its extracted parasitics; then a last sizing ECO on the extracted
+# wires, rerouting only the nets that it changes, which writes the final database, its DEF and
+# netlist
 eco: $(FLOW_OUT)/final.odb
 $(FLOW_OUT)/filled.spef: $(FLOW_OUT)/filled.odb flow/extract.tcl
 	$(call run_stage,extract_filled,$(call EXTRACT,filled))
@@ -61,8 +61,8 @@ $(FLOW_OUT)/swapped.spef: $(FLOW_OUT)/swapped.odb flow/extract.tcl
 	$(call run_stage,extract_swapped,$(call EXTRACT,swapped))
 
 # a round of the last sizing ECO: $(1) is the database that it reads with its parasitics, $(2)
-# the round, whose database it writes; the sized round's routing leaves a few slews that only
-# its extracted wires show, which the final round mends
+# the round, whose database it writes. One round runs: a second one on the first's extracted
+# wires made setup and slew worse (runs/route.rst, 'Last sizing ECO')
 define final_eco_round
 $$(FLOW_OUT)/$(2)_placed.key: $$(FLOW_OUT)/$(1).odb $$(FLOW_OUT)/$(1).spef FORCE
 	@$$(STAGE_KEY) $$@ $$(FLOW_OUT)/$(1).odb $$(FLOW_OUT)/$(1).spef flow/final_eco.tcl $$(BACKEND_COMMON)
@@ -75,10 +75,7 @@ $$(FLOW_OUT)/$(2).odb: $$(FLOW_OUT)/$(2).key
 	$$(call run_stage,$(2)_route,ECO_OUT=$(2) $$(call ROUTE_STAGE,final_eco_route))
 	$$(NO_256X256) $$@
 endef
-$(eval $(call final_eco_round,swapped,sized))
-$(FLOW_OUT)/sized.spef: $(FLOW_OUT)/sized.odb flow/extract.tcl
-	$(call run_stage,extract_sized,$(call EXTRACT,sized))
-$(eval $(call final_eco_round,sized,final))
+$(eval $(call final_eco_round,swapped,final))
 
 # timing, clock and electrical reports on the final extracted layout
 final: $(FLOW_OUT)/reports/final.txt
