@@ -306,9 +306,8 @@ Last sizing ECO on the swapped database
 ``flow/final_eco.tcl`` reads a routed database with its extracted parasitics and sizes
 the drivers of the last misses, so that only the nets of the changed cells need routing
 again; ``flow/final_eco_route.tcl`` routes those nets and writes the round's database. The
-flow runs two rounds: ``sized`` on the swapped database, and ``final`` on the extracted
-``sized`` database, which writes the final database, DEF and netlist. The figures below up to
-the first detailed route are from the first round. Three rounds of ``repair_timing`` (sizing and threshold swaps only, the extracted
+flow runs one round on the swapped database, which writes the final database, DEF and
+netlist; a second round was tried and dropped (below). Three rounds of ``repair_timing`` (sizing and threshold swaps only, the extracted
 parasitics read again after each) took setup at SS from -19.9 to +10.3 ps on the extracted
 wires. ``repair_design`` could not be used for the slew misses: on this database it stops
 with ``RSZ-0074 Failed to build tree from global routes`` for a net whose load was resized in
@@ -378,9 +377,9 @@ spacing. With that, the first round routed clean in seven iterations and 25.8 mi
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
 
-(The log line is quoted with the round's present name; the run printed it as ``final_eco_route``,
-from the script before it was given rounds.) The whole sign-off run of ``make signoff`` on this
-first round's database, as the final one, read setup met at every corner (SS +2.9 ps, TT
+(The log line is quoted from the rerun of the same round as ``sized``, which wrote a database
+byte-identical to the first run's; that run printed ``final_eco_route``.) The whole sign-off
+run of ``make signoff`` on this database, as the final one, read setup met at every corner (SS +2.9 ps, TT
 +134.1, FF +184.6), hold met (SS +22.1, FF +3.5), 0 DRC violations, and two pins over the
 slew limit at SS only::
 
@@ -390,5 +389,32 @@ Its verdict was SIGNOFF FAIL, because the pending row for slack now stood over a
 check (the sign-off command requires such a row to be removed), with electrical open and 26
 checks passed. The project's own scripts passed. The first pin's driver (``wire24712``) had been
 sized for the estimated wire, and the rerouted wires came out longer than their estimate. The
-second round reads the extracted wires of every net, the changed ones too.
+
+A second round on the extracted wires of the first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow then ran the stage twice (commit 588d687): ``sized`` on the swapped database, and
+``final`` on the extracted ``sized`` database. Its first try stopped at once: with the guides
+cleared on 64,475 nets and saved so, the second round's ``estimate_parasitics
+-global_routing`` failed with EST-0005 after ``global_route -start_incremental``. A copy of
+the swapped database with the guides of all but about 5,000 nets cleared failed the same way,
+and passed once they were put back, so the route stage now saves the guides and non-default
+rules of the nets that it does not route, and puts them back after routing (704,909 guides
+and 310 rules in the first round). The second round read setup +2.9 ps on the extracted
+wires, sized the two slew drivers (``wire24712`` BUFx3 to BUFx4, ``place11218`` BUFx6f to
+BUFx8), and its setup repair then left ``u_tracker/place11214/A`` at 325.9 ps in the
+estimate, so the stage moved ``place11218`` halfway to its loads, 37 um east. Six cells
+changed and 14 nets were routed again, clean in seven iterations (761, 126, 65, 19, 17, 17,
+0). The whole sign-off run on it was stopped after its timing groups, as both were worse::
+
+    fail slew/func/SS: 4 pins over; worst u_tracker/place11214/A 0.3974 ns (at most 0.32), u_tracker/place11215/A 0.3956 ns (at most 0.32)
+    fail slew/func/TT: 2 pins over; worst u_tracker/place11214/A 0.3906 ns (at most 0.32), u_tracker/place11215/A 0.3887 ns (at most 0.32)
+    fail setup/func/SS: -0.12833 ns (at least 0), u_tracker/valid_q[14]$_SDFF_PN0_/QN to u_tracker/pick_q[34]$_SDFFE_PN0N_/D; 91 of 28074 endpoints miss, by 6.803 ns in all
+
+A slew of about 390 ps at every corner points to the wire rather than the driver: the move
+left the loads of ``place11218`` on a long wire, and the move rule, written for the first
+ECO's buffers that sat at their input's end, does not hold for this buffer. Its placement
+and route were not read further in the time left. The flow went back to one round
+(commit 1b51422), whose database is the first round's; the two slew pins it leaves stand in
+the pending list.
 

@@ -9,45 +9,49 @@ matrices, and 14 SRAM macros, of which eight fakeram_256x128 form the 32 KB payl
 
 ![final layout of run f3](runs/final_f3.png)
 
-The picture is the final layout of run f3 after its ECO (`make layout-image`): the payload
-row on the north edge as four slices, the small macros on the south edge, the tracker over
-the south half and the aligner and skid registers in the east strip.
+The picture is the layout of run f3 after its ECOs (`make layout-image`), drawn from the
+database of a second sizing round that was later dropped; the final database differs from it
+in six cells. It shows the payload row on the north edge as four slices, the small macros on
+the south edge, the tracker over the south half and the aligner and skid registers in the east
+strip.
 
 The design is **not signed off**. The RTL is frozen at commit 50ce51c and its outline fixed
-(core 233.064 x 166.590 um, die 237.384 x 170.910 um). `make signoff` from an empty checkout
-of commit f4fa652 rebuilt every stage to GDS in 6 hours 4 minutes (run f3 again, byte for byte
-where compared) and ended **SIGNOFF OPEN**: 25 checks passed, and the project's own scripts
-passed. Two checks are open: setup at SS misses by 19.9 ps at one endpoint of the tracker's
-issue loop, and 15 pins are over the slew limit at SS (2 at TT and FF). The lock check was not
-applicable there, as no locked limits lie beside that checkout; it passes in CI and passed in
-the earlier whole run of commit a3a1bf2 (26 checks passed, setup -80.9 ps, before the
-threshold-voltage swap). A last sizing ECO that reroutes only the nets it changes met both
-limits before routing, but its detailed route did not converge, so the final database is
-still the swapped one (runs/route.rst, 'Last sizing ECO'). The make target exits 0 on an OPEN verdict, which the sign-off command
-returns without error; the verdict line is what counts.
+(core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow now ends with a last sizing
+ECO that reroutes only the nets it changes (`flow/final_eco.tcl`, `flow/final_eco_route.tcl`).
+The whole sign-off run of `make signoff` on that ECO's database (run f3 sized, flow of commit
+4a79516) met setup at every corner (SS +2.9 ps, TT +134.1, FF +184.6) and hold (FF +3.5 ps),
+passed DRC, LVS and every other check but one, and left **2 pins over the slew limit at SS**
+(327.8 and 324.4 ps); that run's verdict was SIGNOFF FAIL only because the pending row for
+slack, then still in place, stood over a passing check. With that row removed and the slew
+row kept, the same database is expected to read SIGNOFF OPEN; the `make signoff` that judges
+the one-round flow of commit 1b51422 was still running when this was written, so no verdict
+of it is claimed here. A second ECO round made setup and slew worse and was dropped
+(runs/route.rst, 'Last sizing ECO'). The make target exits 0 on an OPEN verdict, which the
+sign-off command returns without error; the verdict line is what counts.
 
 ## Targets and results
 
-Figures come from run f3 (RTL 50ce51c) as rebuilt from an empty checkout of commit f4fa652
-and judged by `make signoff` there (runs/route.rst, 'Rebuild from an empty checkout'),
-except where the row names another source.
+Figures come from the whole sign-off run of `make signoff` on run f3 after its last sizing
+ECO (RTL 50ce51c, flow of commit 4a79516; runs/route.rst, 'Last sizing ECO'), except where the
+row names another source. Stages before that ECO were rebuilt from an empty checkout of commit
+f4fa652 (runs/route.rst, 'Rebuild from an empty checkout').
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS | placed +61.2 ps; after the tree +18.9 ps; global route +1.3 ps; routed -168.1 ps; after the ECO -80.9 ps (80 endpoints, TNS -2.09 ns, issue loop; whole run of a3a1bf2); after the threshold-voltage swap **-19.9 ps** (1 endpoint, valid_q[7] to pick_q[14]), sign-off's whole run | f3 |
-| hold at SS and FF | met | met: +22.1 ps at SS, +3.5 ps at FF after the ECO; sign-off's hold items pass | f3 |
-| TT and FF setup | met | met (sign-off's slack items) | f3 |
+| core clock | 800 MHz (1.25 ns) at SS | placed +61.2 ps; after the tree +18.9 ps; global route +1.3 ps; routed -168.1 ps; after the ECO -80.9 ps (whole run of a3a1bf2); after the threshold-voltage swap -19.9 ps (whole run of f4fa652); after the last sizing ECO **+2.9 ps**, sign-off's whole run | f3 |
+| hold at SS and FF | met | met: +22.1 ps at SS, +3.5 ps at FF; sign-off's hold items pass | f3 |
+| TT and FF setup | met | met: +134.1 ps at TT, +184.6 ps at FF (sign-off's slack items) | f3 |
 | idle issue latency | at most 12 cycles | 9 cycles | bench, workload |
 | 64-byte line rate | 100% | 100% | bench, workload |
 | 256-byte line rate | 100% | 100% | bench, workload |
 | standard cells | about 48,000 (ceiling 96,000) | 48,644 logic cells after synthesis; about 69,000 cells routed, with about 7,350 hold buffers | f3 |
-| SLVT share | at most 35% of instances | 15.4% of 69,105 cells after the swap (`make final-checks`); 15.0% before it | f3 |
-| utilization | 52% at the start | 52% from the synthesized area; 59.8% after the ECO, fillers aside (`make final-checks`) | f3 |
+| SLVT share | at most 35% of instances | 15.4% of 69,105 cells (`make final-checks`) | f3 |
+| utilization | 52% at the start | 52% from the synthesized area; 59.8% after the ECOs, fillers aside (`make final-checks`) | f3 |
 | signals on M1 to M7, power on M8 and M9 | | routed on M2 to M7; sign-off's routing check passes (0 violations, shorts or opens) | f3 |
-| port-register skew | 5% of the period or 30 ps of the mean | core_clk 23.8 ps, apb_clk 1.6 ps at TT (sign-off's clocks check); clock-pin slew 55.2 ps at TT, limit 60 | f3 |
-| slew limit | 0.32 ns | 15 pins over at SS, 2 at TT and FF after the swap, worst 437.7 ps at u_tracker/place11417/A (20 at SS after the ECO, 270 before it) | f3 |
+| port-register skew | 5% of the period or 30 ps of the mean | core_clk 24.5 ps, apb_clk 1.6 ps at TT (sign-off's clocks check); clock-pin slew 55.2 ps at TT, limit 60 | f3 |
+| slew limit | 0.32 ns | **2 pins over at SS** (u_tracker/_29569_/A1 327.8 ps, u_tracker/place13282/A 324.4 ps), none at TT and FF; 15 at SS before the last sizing ECO, 270 before the first ECO | f3 |
 | static IR drop | 3% per rail | 2.54% on VDD, 2.22% on VSS (sign-off's ir check) | f3 |
-| DRC, LVS | clean | sign-off's drc (258 rules) and lvs checks pass: 0 violations, shorts or opens | f3 |
+| DRC, LVS | clean | sign-off's drc (258 rules) and lvs checks pass: 0 violations, shorts or opens; the deck ran on 87 of the die's 432 windows, as the command samples them, and 66,367 markers in 16 rules that stock blocks break too are not judged by it | f3 |
 | no 256x256 macro | none in any netlist | none, checked after every stage | every stage |
 
 ## Closed and open
@@ -57,27 +61,35 @@ table (doc/design_review.rst), the Murphi models (`make model`), the Python refe
 the RTL of every unit at full size, frozen at 50ce51c with its outline in `flow/outline.tcl`,
 the testbench (ten runs, all passing, with the three workload figures), the flow through
 every stage to GDS (scan, clock tree, global and detailed routing, fill, an ECO on the
-extracted routed database), and every sign-off check of the whole run but the two below:
-lock (in CI and the run of a3a1bf2), design, bench, coverage, mutants, gate simulation, size, equivalence, RTL against the
-final netlist, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC,
-LVS, corners, parasitics, clocks, SDC, constraints and exceptions. The project's own scripts
-ran on the same database after it in the same `make signoff`: the floorplan and scan check (15 core chains of 874 to 875 flip-flops, one APB chain of 86), utilization and SLVT share (`make final-checks`), the scan shift simulation through all 16 chains of the final netlist (`make scan-shift`) and the four-state Icarus run (`make xcheck`), all passing; coverage is 100% of lines and 99.7% of branches, and 29 of 30 and 19 of 20 drawn mutants are caught.
+extracted routed database, a threshold-voltage swap and a last sizing ECO), and every
+sign-off check of the whole run on the last sizing ECO's database but the one below: lock,
+design, bench, coverage, mutants, gate simulation, size, equivalence, RTL against the final
+netlist, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS,
+corners, parasitics, slack (setup and hold at SS, TT and FF), clocks, SDC, constraints and
+exceptions. The project's own scripts ran on the same database after it in the same `make
+signoff`: the floorplan and scan check (15 core chains of 874 to 875 flip-flops, one APB chain
+of 86), utilization and SLVT share (`make final-checks`), the scan shift simulation through
+all 16 chains of the final netlist (`make scan-shift`) and the four-state Icarus run (`make
+xcheck`), all passing; coverage is 100% of lines and 99.7% of branches, and 29 of 30 and 19 of
+20 drawn mutants are caught.
 
-Open, listed with their figures in `signoff/pending`:
-- setup at SS: -19.9 ps at one endpoint of the tracker's issue loop (valid_q[7] to
-  pick_q[14]) on the swapped final database; the last path runs through a BUFx2 that the ECO
-  inserted, which needs a larger buffer and so another reroute;
-- 15 slew misses at SS and 2 at TT and FF, all in the tracker, behind buffers that the first
-  ECO placed 100 to 145 um from their loads;
-- the last sizing ECO is now part of the flow, in two rounds that reroute only the nets
-  they change (runs/route.rst, 'Last sizing ECO'). Its detailed route had stalled at about
-  1,600 violations on clock nets that carry the tree's non-default rule; with that rule
-  dropped on every net that is not routed again, the first round routed clean in seven
-  iterations. The whole sign-off run on the first round's database met setup at every corner
-  (SS +2.9 ps) and left 2 pins over the slew limit at SS (327.8 and 324.4 ps); its verdict was
-  FAIL only because the pending row for slack stood over a passing check. The second round,
-  which mends those slews on the extracted wires, had not yet been judged when this was
-  written, and the pending rows are removed ahead of it;
+Open (the slew misses stand with their figures in `signoff/pending`):
+- 2 pins over the slew limit at SS (u_tracker/_29569_/A1 327.8 ps, u_tracker/place13282/A
+  324.4 ps), none at TT and FF. The last sizing ECO sized their drivers for the estimated
+  wires, and the rerouted wires came out longer. A second round on the extracted wires sized
+  both, then moved one buffer 37 um towards its loads by a rule written for the first ECO's
+  buffers; that made slew (4 pins, 397.4 ps) and setup (-128.3 ps, 91 endpoints) worse, and
+  the round was dropped (runs/route.rst, 'Last sizing ECO'). A round without that move was not
+  tried in the time left;
+- the last sizing ECO's detailed route had stalled at about 1,600 violations on clock nets
+  that carry the tree's non-default rule (double spacing), whose kept wires break it at the
+  register pins once read back. The route stage now drops that rule on the nets it does not
+  route again and puts it back afterwards; the sign-off command's routing check holds such
+  nets to the LEF's spacing and passes. Every kept wire is the first ECO's routed and
+  checked one;
+- the one-round flow of commit 1b51422 writes, by the same operations, the database that the
+  whole run above judged; its own `make signoff` was still running when this was written, so
+  its verdict is not claimed here;
 - the ECO's detailed route took 2 hours 37 minutes for 1,692 rerouted nets, and the global-route
   estimate used before routing is far lighter than the extracted wires in the tracker (+1.3 ps
   estimated, -168.1 ps extracted), which is why the issue loop was only seen after routing;
@@ -101,7 +113,8 @@ Open, listed with their figures in `signoff/pending`:
   extracted parasitics (date lines aside) as the build folder of run f3. Its lock check was
   not applicable, since no locked limits lie beside that checkout; CI runs the lock check;
 - the hand-off views (`make handoff`: LEF, SS and FF Liberty, netlist, SPEF, GDS and SDC)
-  were written from the swapped database, and no check has judged them; the first writing
+  were written from the swapped database, before the last sizing ECO, and no check has judged
+  them; the first writing
   lacked the SPEF, as the script asked OpenROAD to write parasitics it had only read, and it
   now copies the extracted file.
 
@@ -113,7 +126,7 @@ Open, listed with their figures in `signoff/pending`:
 | `make model` | the two Murphi models (outside CI; installs rumur) |
 | `make bench` | the testbench on Verilator |
 | `make place` | synthesis through detailed placement |
-| `make cts route eco final gds` | the later stages: `eco` sizes, buffers and reroutes on the extracted routed database, then swaps threshold voltages without rerouting (`flow/vt_swap.tcl`), then runs two rounds of a last sizing ECO that reroute only the nets they change (`flow/final_eco.tcl`, `flow/final_eco_route.tcl`) |
+| `make cts route eco final gds` | the later stages: `eco` sizes, buffers and reroutes on the extracted routed database, then swaps threshold voltages without rerouting (`flow/vt_swap.tcl`), then runs a last sizing ECO that reroutes only the nets it changes (`flow/final_eco.tcl`, `flow/final_eco_route.tcl`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/` |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/doris_ido.toml --record`, the floorplan check on the final database, `make final-checks`, `make scan-shift` and `make xcheck` |
 
