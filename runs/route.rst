@@ -418,3 +418,17 @@ and route were not read further in the time left. The flow went back to one roun
 (commit 1b51422), whose database is the first round's; the two slew pins it leaves stand in
 the pending list.
 
+``make signoff`` at commit de17ecd ran the one-round flow on the same build folder: the ECO
+stage changed the same 15 cells and 46 nets, the route converged with the same violation
+counts (2,430 to 0 in seven iterations), and its final database and DEF are byte-identical to
+those of the ``sized`` round of the two-round run. The whole sign-off run read the same
+figures as the first::
+
+    PASS  slack        39 of 39 items passed, 388 s
+    OPEN  electrical   11 of 13 items passed, 387 s
+            fail slew/func/SS: 2 pins over; worst u_tracker/_29569_/A1 0.3278 ns (at most 0.32), u_tracker/place13282/A 0.3244 ns (at most 0.32)
+    SIGNOFF OPEN doris_ido (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: every step passed
+
+The project's own scripts passed on it (floorplan and scan targets, utilization 59.8%, SLVT
+share 15.4%, the scan shift through 16 chains, the four-state run).

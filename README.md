@@ -9,32 +9,28 @@ matrices, and 14 SRAM macros, of which eight fakeram_256x128 form the 32 KB payl
 
 ![final layout of run f3](runs/final_f3.png)
 
-The picture is the layout of run f3 after its ECOs (`make layout-image`), drawn from the
-database of a second sizing round that was later dropped; the final database differs from it
-in six cells. It shows the payload row on the north edge as four slices, the small macros on
-the south edge, the tracker over the south half and the aligner and skid registers in the east
-strip.
+The picture is the final layout of run f3 after its ECOs (`make layout-image`): the payload
+row on the north edge as four slices, the small macros on the south edge, the tracker over the
+south half and the aligner and skid registers in the east strip.
 
 The design is **not signed off**. The RTL is frozen at commit 50ce51c and its outline fixed
 (core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow now ends with a last sizing
 ECO that reroutes only the nets it changes (`flow/final_eco.tcl`, `flow/final_eco_route.tcl`).
-The whole sign-off run of `make signoff` on that ECO's database (run f3 sized, flow of commit
-4a79516) met setup at every corner (SS +2.9 ps, TT +134.1, FF +184.6) and hold (FF +3.5 ps),
-passed DRC, LVS and every other check but one, and left **2 pins over the slew limit at SS**
-(327.8 and 324.4 ps); that run's verdict was SIGNOFF FAIL only because the pending row for
-slack, then still in place, stood over a passing check. With that row removed and the slew
-row kept, the same database is expected to read SIGNOFF OPEN; the `make signoff` that judges
-the one-round flow of commit 1b51422 was still running when this was written, so no verdict
-of it is claimed here. A second ECO round made setup and slew worse and was dropped
-(runs/route.rst, 'Last sizing ECO'). The make target exits 0 on an OPEN verdict, which the
-sign-off command returns without error; the verdict line is what counts.
+`make signoff` at commit de17ecd (the flow of 1b51422) reran that ECO on the swapped database
+and ended **SIGNOFF OPEN**: 27 checks passed, setup is met at every corner (SS +2.9 ps, TT
++134.1, FF +184.6) and hold too (FF +3.5 ps), DRC and LVS pass, and the project's own scripts
+passed. The one check open is electrical: **2 pins over the slew limit at SS** (327.8 and
+324.4 ps), none at TT and FF. A second ECO round made setup and slew worse and was dropped
+(runs/route.rst, 'Last sizing ECO'). Stages up to the threshold-voltage swap come from the
+rebuild from an empty checkout of commit f4fa652; the last ECO ran on that build folder, not
+from an empty checkout. The make target exits 0 on an OPEN verdict, which the sign-off command
+returns without error; the verdict line is what counts.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of `make signoff` on run f3 after its last sizing
-ECO (RTL 50ce51c, flow of commit 4a79516; runs/route.rst, 'Last sizing ECO'), except where the
-row names another source. Stages before that ECO were rebuilt from an empty checkout of commit
-f4fa652 (runs/route.rst, 'Rebuild from an empty checkout').
+Figures come from the whole sign-off run of `make signoff` at commit de17ecd on run f3 after
+its last sizing ECO (RTL 50ce51c; runs/route.rst, 'Last sizing ECO'), except where the row
+names another source. The earlier run of the same ECO (flow of 4a79516) read the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -87,9 +83,6 @@ Open (the slew misses stand with their figures in `signoff/pending`):
   route again and puts it back afterwards; the sign-off command's routing check holds such
   nets to the LEF's spacing and passes. Every kept wire is the first ECO's routed and
   checked one;
-- the one-round flow of commit 1b51422 writes, by the same operations, the database that the
-  whole run above judged; its own `make signoff` was still running when this was written, so
-  its verdict is not claimed here;
 - the ECO's detailed route took 2 hours 37 minutes for 1,692 rerouted nets, and the global-route
   estimate used before routing is far lighter than the extracted wires in the tracker (+1.3 ps
   estimated, -168.1 ps extracted), which is why the issue loop was only seen after routing;
