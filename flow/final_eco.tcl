@@ -1,58 +1,26 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] final_eco_procs.tcl]
 
-# A round of the last timing ECO on an extracted routed database: ECO_IN names the database
-# and its parasitics, ECO_OUT the round, whose database before routing (ECO_OUT_placed) and
-# list of changed nets (ECO_OUT_nets.txt) flow/final_eco_route.tcl takes on. The margins are
-# small because every untouched net keeps its extracted wire.
-set eco_in $::env(ECO_IN)
-set eco_out $::env(ECO_OUT)
+# The margins are small because every untouched net keeps its extracted wire.
 set final_setup_margin 10
 set final_slew_target 290.0
 set final_sizing_rounds 3
 set final_hold_margin 0
 
-read_libraries
-read_db $stages/$eco_in.odb
+read_extracted
 set block [ord::get_db_block]
-foreach corner {ss ff} {
-  read_spef -corner $corner $stages/$eco_in.spef
-}
-read_backend_constraints
-foreach corner {ss ff} {
-  read_spef -corner $corner $stages/$eco_in.spef
-}
 report_stage ${eco_out}_eco_before
 report_check_types -max_slew -violators > $stages/reports/${eco_out}_eco_slew_before.txt
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-
-# cells as routed; a threshold-voltage swap keeps the footprint and every wire
-proc footprint {inst} {
-  return [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
-}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [footprint $inst] [$inst getLocation] [$inst getOrient]]
-}
-
-remove_fillers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-estimate_parasitics -global_routing
-foreach corner {ss ff} {
-  read_spef -corner $corner $stages/$eco_in.spef
-}
+set before [routed_cells]
+start_incremental_route
 
 # setup by sizing alone; a resized cell keeps its pin and net names, so its nets take their
 # extracted parasitics again after each round
 for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
   repair_timing -setup -setup_margin $final_setup_margin -repair_tns 100 -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
-  foreach corner {ss ff} {
-    read_spef -corner $corner $stages/$eco_in.spef
-  }
+  read_extracted_wires
   report_stage ${eco_out}_eco_sizing_$round
 }
 
@@ -61,19 +29,11 @@ for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
 # of the first ECO (wire*) were legalized far from their loads. A driver takes the SL cell of
 # its family whose drive covers the slew ratio, and the extracted wires are read again.
 proc size_slew_drivers {report target_ps} {
-  report_check_types -max_slew -violators > $report
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set over [regexp -all -line {\(VIOLATED\)} $text]
+  set misses [slew_misses $report]
   set resized {}
-  set parsed 0
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name limit slew]} {
-      continue
-    }
-    incr parsed
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  foreach miss $misses {
+    lassign $miss name limit slew
+    set pin [miss_pin $name]
     if {$pin eq ""} {
       continue
     }
@@ -108,18 +68,13 @@ proc size_slew_drivers {report target_ps} {
       }
     }
   }
-  if {$parsed != $over} {
-    error "$::eco_out eco: $over slew misses reported, $parsed parsed"
-  }
-  return [list $over [dict size $resized]]
+  return [list [llength $misses] [dict size $resized]]
 }
 
 for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
   lassign [size_slew_drivers $stages/reports/${eco_out}_eco_slew_$round.txt $final_slew_target] over count
   puts "$eco_out eco: slew round $round, $over pins over, $count drivers resized"
-  foreach corner {ss ff} {
-    read_spef -corner $corner $stages/$eco_in.spef
-  }
+  read_extracted_wires
   if {$count == 0} {
     break
   }
@@ -128,26 +83,20 @@ for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
 # setup once more around the larger drivers, and hold only where a path now misses
 repair_timing -setup -setup_margin $final_setup_margin -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
-foreach corner {ss ff} {
-  read_spef -corner $corner $stages/$eco_in.spef
-}
+read_extracted_wires
 if {[sta::worst_slack_scene [sta::find_scene ff] min] < 0 || [sta::worst_slack_scene [sta::find_scene ss] min] < 0} {
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 1 -verbose
 }
 report_stage ${eco_out}_eco_repaired
-report_check_types -max_slew -violators > $stages/reports/${eco_out}_eco_slew_estimated.txt
 
 # a long wire that a buffer of the first ECO drives from its input's end keeps its slew at
 # the far loads however large the buffer, so the buffer moves halfway to its loads; its two
 # nets are routed again and are timed only once extracted
-set stream [open $stages/reports/${eco_out}_eco_slew_estimated.txt]
 set moved {}
-foreach line [split [read $stream] "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+foreach miss [slew_misses $stages/reports/${eco_out}_eco_slew_estimated.txt] {
+  set name [lindex $miss 0]
+  set pin [miss_pin $name]
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
     if {[dict exists $moved [$inst getName]] || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
@@ -177,68 +126,5 @@ foreach line [split [read $stream] "\n"] {
     dict set moved [$inst getName] 1
   }
 }
-close $stream
-
-# new and resized cells are legalized around the routed ones
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint $inst]
-      && ![dict exists $moved $name] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set largest 0.0
-set largest_name ""
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict exists $moved $name]} {
-    continue
-  }
-  lassign [lindex [dict get $before $name] 1] x y
-  lassign [$inst getLocation] new_x new_y
-  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}]
-  if {$distance > $largest} {
-    set largest $distance
-    set largest_name $name
-  }
-}
-puts [format "$eco_out eco: largest move of a routed cell %.2f um (%s)" $largest $largest_name]
-
-# nets of changed cells
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [footprint $inst] [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "$eco_out eco: $changed cells new, resized to another footprint or moved, [dict size $touched] nets routed again"
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -allow_congestion -congestion_report_file $stages/reports/congestion_${eco_out}_eco.rpt
-
-# the changed nets for the route stage; every net keeps its guides in the database
-set stream [open $stages/${eco_out}_nets.txt w]
-foreach name [lsort [dict keys $touched]] {
-  puts $stream $name
-}
-close $stream
-save_stage ${eco_out}_placed
+legalize_changed $before $moved
+finish_round $before

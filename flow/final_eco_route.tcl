@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-# detailed route of a round of the last sizing ECO (flow/final_eco.tcl, ECO_OUT names the
+# detailed route of a round of the last sizing ECO (flow/final_eco_procs.tcl, ECO_OUT names the
 # round) on the database that it saved; writes the round's database, DEF and netlist
 set eco_out $::env(ECO_OUT)
 read_db $stages/${eco_out}_placed.odb

@@ -1,0 +1,141 @@
+# rounds of the last sizing ECO (flow/final_eco.tcl, flow/final_slew_eco.tcl): ECO_IN names
+# the routed database and its parasitics, ECO_OUT the round, whose database before routing
+# (ECO_OUT_placed) and list of changed nets (ECO_OUT_nets.txt) flow/final_eco_route.tcl takes on
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+
+# a resized cell keeps its pin and net names, so its nets take their extracted wires again
+proc read_extracted_wires {} {
+  global stages eco_in
+  foreach corner {ss ff} {
+    read_spef -corner $corner $stages/$eco_in.spef
+  }
+}
+
+proc read_extracted {} {
+  global stages eco_in
+  read_libraries
+  read_db $stages/$eco_in.odb
+  read_extracted_wires
+  read_backend_constraints
+  read_extracted_wires
+}
+
+# cells as routed; a threshold-voltage swap keeps the footprint and every wire
+proc footprint {inst} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
+}
+
+proc routed_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [footprint $inst] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc start_incremental_route {} {
+  global min_routing_layer max_routing_layer min_clock_layer route_adjustments
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  remove_fillers
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_extracted_wires
+}
+
+# pin, limit and slew of every slew miss, as report_check_types lists them
+proc slew_misses {report} {
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set misses {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name limit slew]} {
+      lappend misses [list $name $limit $slew]
+    }
+  }
+  set over [regexp -all -line {\(VIOLATED\)} $text]
+  if {[llength $misses] != $over} {
+    error "$::eco_out eco: $over slew misses reported, [llength $misses] parsed"
+  }
+  return $misses
+}
+
+proc miss_pin {name} {
+  return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+}
+
+# new and resized cells are legalized around the routed ones
+proc legalize_changed {before moved} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint $inst]
+        && ![dict exists $moved $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set largest 0.0
+  set largest_name ""
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict exists $moved $name]} {
+      continue
+    }
+    lassign [lindex [dict get $before $name] 1] x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > $largest} {
+      set largest $distance
+      set largest_name $name
+    }
+  }
+  puts [format "$::eco_out eco: largest move of a routed cell %.2f um (%s)" $largest $largest_name]
+}
+
+# the nets of changed cells lose their wires and take new guides; every other net keeps its
+# guides in the database, and the route stage reads the list
+proc finish_round {before} {
+  global stages eco_out
+  set touched {}
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [footprint $inst] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "$eco_out eco: $changed cells new, resized to another footprint or moved, [dict size $touched] nets routed again"
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $stages/reports/congestion_${eco_out}_eco.rpt
+
+  set stream [open $stages/${eco_out}_nets.txt w]
+  foreach name [lsort [dict keys $touched]] {
+    puts $stream $name
+  }
+  close $stream
+  save_stage ${eco_out}_placed
+}
