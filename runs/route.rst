@@ -306,8 +306,10 @@ Last sizing ECO on the swapped database
 ``flow/final_eco.tcl`` reads a routed database with its extracted parasitics and sizes
 the drivers of the last misses, so that only the nets of the changed cells need routing
 again; ``flow/final_eco_route.tcl`` routes those nets and writes the round's database. The
-flow runs one round on the swapped database, which writes the final database, DEF and
-netlist; a second round was tried and dropped (below). Three rounds of ``repair_timing`` (sizing and threshold swaps only, the extracted
+flow runs two rounds. The first (``flow/final_eco.tcl``) reads the swapped database, and the
+second (``flow/final_slew_eco.tcl``) reads the first's extracted wires and writes the final
+database, DEF and netlist. An earlier second round that moved buffers was dropped (below).
+Three rounds of ``repair_timing`` (sizing and threshold swaps only, the extracted
 parasitics read again after each) took setup at SS from -19.9 to +10.3 ps on the extracted
 wires. ``repair_design`` could not be used for the slew misses: on this database it stops
 with ``RSZ-0074 Failed to build tree from global routes`` for a net whose load was resized in
@@ -432,3 +434,68 @@ figures as the first::
 
 The project's own scripts passed on it (floorplan and scan targets, utilization 59.8%, SLVT
 share 15.4%, the scan shift through 16 chains, the four-state run).
+
+A second round that sizes the slew drivers alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both pins lie on one net, ``u_tracker/net24711``. Its driver ``wire24712`` stands at
+(127.0, 37.5) um and its two loads at (46.2, 47.5) and (25.8, 47.5) um, so about 100 um of
+wire follows the buffer. With the first round's BUFx3 the slew is 135 ps at the driver's
+output and 327.8 ps at the far load, so the wire sets most of it. The first round's rule,
+which scales the drive by the slew ratio, gave BUFx3 on the swapped database's wires, and the
+net routed again came out a little worse. Trying each size on the extracted wires of the
+first round gave, at the worst load:
+
++----------------+-------+-------+-------+--------+-------+---------+---------+
+| driver         | BUFx3 | BUFx4 | BUFx5 | BUFx6f | BUFx8 | BUFx12f | BUFx16f |
++================+=======+=======+=======+========+=======+=========+=========+
+| slew at SS, ps | 327.8 | 310.9 | 300.4 | 293.9  | 286.0 | 278.6   | 275.0   |
++----------------+-------+-------+-------+--------+-------+---------+---------+
+
+The second round (``flow/final_slew_eco.tcl``) therefore reads the first round's database with
+its extracted wires, tries the SL cells of each slew driver's family in order of drive, and
+keeps the first whose slew at every load is within 290 ps. It moves no cell, and it repairs
+setup or hold only if the larger driver makes a path miss, which did not happen here. The
+procs that both rounds use moved to ``flow/final_eco_procs.tcl``; the first round rebuilt under
+``make`` from the changed scripts gave a database and DEF byte-identical to the earlier one::
+
+    final eco: u_tracker/wire24712 BUFx3_ASAP7_75t_SL -> BUFx8_ASAP7_75t_SL for 327.8 ps at u_tracker/_29569_/A1, 286.0 ps at its worst load
+    final_eco_repaired: setup ss WNS 2.9 ps TNS 0.0 ps, hold ss 22.1 ps, hold ff 3.5 ps
+    final eco: 1 cells new, resized to another footprint or moved, 2 nets routed again
+    final route: 257 nets keep their guides, guides cleared on 70095 routed nets, 344 of them drop their non-default rule
+    [INFO DRT-0199]   Number of violations = 75.
+    [INFO DRT-0199]   Number of violations = 15.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The route took 14 minutes. On the extracted result the flow's timing reads 286.7 ps at
+``_29569_/A1`` and 283.1 ps at ``place13282/A``, no slew, capacitance or fanout miss at SS or
+FF, and the same setup (+2.9 ps) and hold (+22.1 ps at SS, +3.5 ps at FF) as before.
+
+``make signoff`` at commit b0bc50c ran both rounds under ``make`` on the build folder (1 hour
+33 minutes in all, the whole sign-off run 23 minutes of it). The second round's database and
+DEF are byte-identical to those of the run above, and the whole sign-off run passed::
+
+    PASS  electrical   13 of 13 items passed, 452 s
+    PASS  slack        39 of 39 items passed, 455 s
+    SIGNOFF PASS doris_ido: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: every step passed
+
++------------------------------+------------------------+------------------------+
+| figure                       | first round (de17ecd)  | second round (b0bc50c) |
++==============================+========================+========================+
+| setup at SS / TT / FF, ps    | +2.9 / +134.1 / +184.6 | +2.9 / +133.8 / +184.0 |
++------------------------------+------------------------+------------------------+
+| hold at SS / FF, ps          | +22.1 / +3.5           | +22.1 / +3.5           |
++------------------------------+------------------------+------------------------+
+| slew pins over at SS         | 2 (worst 327.8 ps)     | 0 (worst 319.8 ps)     |
++------------------------------+------------------------+------------------------+
+| verdict                      | SIGNOFF OPEN           | SIGNOFF PASS           |
++------------------------------+------------------------+------------------------+
+
+The worst slew is now ``u_tracker/place9667/A`` at 319.8 ps at SS (308.4 at TT, 305.0 at
+FF), which the first round had brought under the limit by sizing its driver ``_32962_`` to
+AND2x6; the second round acts only on pins over the limit, so it left that pin as it was. The
+project's own scripts passed (floorplan and scan targets, utilization 59.8%, SLVT share 15.4%
+of 69,105 cells, the scan shift through 16 chains, the four-state run).

@@ -13,30 +13,30 @@ The picture is the final layout of run f3 after its ECOs (`make layout-image`): 
 row on the north edge as four slices, the small macros on the south edge, the tracker over the
 south half and the aligner and skid registers in the east strip.
 
-The design is **not signed off**. The RTL is frozen at commit 50ce51c and its outline fixed
-(core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow now ends with a last sizing
-ECO that reroutes only the nets it changes (`flow/final_eco.tcl`, `flow/final_eco_route.tcl`).
-`make signoff` at commit de17ecd (the flow of 1b51422) reran that ECO on the swapped database
-and ended **SIGNOFF OPEN**: 27 checks passed, setup is met at every corner (SS +2.9 ps, TT
-+134.1, FF +184.6) and hold too (FF +3.5 ps), DRC and LVS pass, and the project's own scripts
-passed. The one check open is electrical: **2 pins over the slew limit at SS** (327.8 and
-324.4 ps), none at TT and FF. A second ECO round made setup and slew worse and was dropped
-(runs/route.rst, 'Last sizing ECO'). Stages up to the threshold-voltage swap come from the
-rebuild from an empty checkout of commit f4fa652; the last ECO ran on that build folder, not
-from an empty checkout. The make target exits 0 on an OPEN verdict, which the sign-off command
-returns without error; the verdict line is what counts.
+The design is **signed off**. `make signoff` at commit b0bc50c ended **SIGNOFF PASS**: 28 checks
+passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. The
+project's own scripts passed in the same run. The RTL is frozen at commit 50ce51c and its outline
+fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). Setup is met at every corner (SS
++2.9 ps, TT +133.8, FF +184.0), hold too (FF +3.5 ps), and the worst slew is 319.8 ps at SS
+against the 0.32 ns limit. The flow ends with two rounds of a last sizing ECO that reroute only
+the nets they change (`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`,
+`flow/final_eco_route.tcl`); the second sized the one driver whose rerouted wire had left 2 pins
+over the slew limit. That `make signoff` ran on the build folder of the rebuild from an empty
+checkout of commit f4fa652, whose stages up to the threshold-voltage swap it kept, as their
+inputs had not changed; it built both ECO rounds, the GDS, the extraction and the whole
+sign-off run again. The whole flow was not rebuilt from an empty checkout at this commit.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of `make signoff` at commit de17ecd on run f3 after
-its last sizing ECO (RTL 50ce51c; runs/route.rst, 'Last sizing ECO'), except where the row
-names another source. The earlier run of the same ECO (flow of 4a79516) read the same figures.
+Figures come from the whole sign-off run of `make signoff` at commit b0bc50c on run f3 after
+both rounds of its last sizing ECO (RTL 50ce51c; runs/route.rst, 'Last sizing ECO'), except
+where the row names another source.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 800 MHz (1.25 ns) at SS | placed +61.2 ps; after the tree +18.9 ps; global route +1.3 ps; routed -168.1 ps; after the ECO -80.9 ps (whole run of a3a1bf2); after the threshold-voltage swap -19.9 ps (whole run of f4fa652); after the last sizing ECO **+2.9 ps**, sign-off's whole run | f3 |
 | hold at SS and FF | met | met: +22.1 ps at SS, +3.5 ps at FF; sign-off's hold items pass | f3 |
-| TT and FF setup | met | met: +134.1 ps at TT, +184.6 ps at FF (sign-off's slack items) | f3 |
+| TT and FF setup | met | met: +133.8 ps at TT, +184.0 ps at FF (sign-off's slack items) | f3 |
 | idle issue latency | at most 12 cycles | 9 cycles | bench, workload |
 | 64-byte line rate | 100% | 100% | bench, workload |
 | 256-byte line rate | 100% | 100% | bench, workload |
@@ -45,7 +45,7 @@ names another source. The earlier run of the same ECO (flow of 4a79516) read the
 | utilization | 52% at the start | 52% from the synthesized area; 59.8% after the ECOs, fillers aside (`make final-checks`) | f3 |
 | signals on M1 to M7, power on M8 and M9 | | routed on M2 to M7; sign-off's routing check passes (0 violations, shorts or opens) | f3 |
 | port-register skew | 5% of the period or 30 ps of the mean | core_clk 24.5 ps, apb_clk 1.6 ps at TT (sign-off's clocks check); clock-pin slew 55.2 ps at TT, limit 60 | f3 |
-| slew limit | 0.32 ns | **2 pins over at SS** (u_tracker/_29569_/A1 327.8 ps, u_tracker/place13282/A 324.4 ps), none at TT and FF; 15 at SS before the last sizing ECO, 270 before the first ECO | f3 |
+| slew limit | 0.32 ns | met: worst 319.8 ps at SS, 308.4 at TT, 305.0 at FF (u_tracker/place9667/A); 2 pins over at SS after the first round of the last sizing ECO, 15 before it, 270 before the first ECO | f3 |
 | static IR drop | 3% per rail | 2.54% on VDD, 2.22% on VSS (sign-off's ir check) | f3 |
 | DRC, LVS | clean | sign-off's drc (258 rules) and lvs checks pass: 0 violations, shorts or opens; the deck ran on 87 of the die's 432 windows, as the command samples them, and 66,367 markers in 16 rules that stock blocks break too are not judged by it | f3 |
 | no 256x256 macro | none in any netlist | none, checked after every stage | every stage |
@@ -57,26 +57,30 @@ table (doc/design_review.rst), the Murphi models (`make model`), the Python refe
 the RTL of every unit at full size, frozen at 50ce51c with its outline in `flow/outline.tcl`,
 the testbench (ten runs, all passing, with the three workload figures), the flow through
 every stage to GDS (scan, clock tree, global and detailed routing, fill, an ECO on the
-extracted routed database, a threshold-voltage swap and a last sizing ECO), and every
-sign-off check of the whole run on the last sizing ECO's database but the one below: lock,
-design, bench, coverage, mutants, gate simulation, size, equivalence, RTL against the final
-netlist, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS,
-corners, parasitics, slack (setup and hold at SS, TT and FF), clocks, SDC, constraints and
-exceptions. The project's own scripts ran on the same database after it in the same `make
-signoff`: the floorplan and scan check (15 core chains of 874 to 875 flip-flops, one APB chain
-of 86), utilization and SLVT share (`make final-checks`), the scan shift simulation through
-all 16 chains of the final netlist (`make scan-shift`) and the four-state Icarus run (`make
-xcheck`), all passing; coverage is 100% of lines and 99.7% of branches, and 29 of 30 and 19 of
-20 drawn mutants are caught.
+extracted routed database, a threshold-voltage swap and two rounds of a last sizing ECO), and
+every check of the whole sign-off run on the final database: lock, design, bench, coverage,
+mutants, gate simulation, size, equivalence, RTL against the final netlist, structure,
+crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics,
+slack (setup and hold at SS, TT and FF), electrical (slew and capacitance), clocks, SDC,
+constraints, exceptions and goals. The project's own scripts ran on the same database after it
+in the same `make signoff`: the floorplan and scan check (15 core chains of 874 to 875
+flip-flops, one APB chain of 86), utilization and SLVT share (`make final-checks`), the scan
+shift simulation through all 16 chains of the final netlist (`make scan-shift`) and the
+four-state Icarus run (`make xcheck`), all passing. Coverage is 100% of lines and 99.7% of
+branches, and 29 of 30 and 19 of 20 drawn mutants are caught. Nothing stands in
+`signoff/pending`.
 
-Open (the slew misses stand with their figures in `signoff/pending`):
-- 2 pins over the slew limit at SS (u_tracker/_29569_/A1 327.8 ps, u_tracker/place13282/A
-  324.4 ps), none at TT and FF. The last sizing ECO sized their drivers for the estimated
-  wires, and the rerouted wires came out longer. A second round on the extracted wires sized
-  both, then moved one buffer 37 um towards its loads by a rule written for the first ECO's
-  buffers; that made slew (4 pins, 397.4 ps) and setup (-128.3 ps, 91 endpoints) worse, and
-  the round was dropped (runs/route.rst, 'Last sizing ECO'). A round without that move was not
-  tried in the time left;
+Open, and weaknesses of the closed design:
+- the margins are thin: setup +2.9 ps at SS, hold +3.5 ps at FF, and a slew of 319.8 ps at
+  SS on u_tracker/place9667/A against the 0.32 ns limit. The flow's own timing of the final
+  database at SS puts 29 input pins between 300 and 320 ps, 6 of them over 318 ps, because the
+  repair steps size to the limit and the second ECO round acts only on pins over it. Timing of paths that touch the SRAM macros rests on their typical-only views and is an
+  estimate, as sign-off notes;
+- the first round's driver sizing scales the drive by the slew ratio on the wires before
+  rerouting. For the long wires that the first ECO's buffers drive from their input's end,
+  the wire sets most of the slew, so that rule undersized one driver, which the second round
+  then sized on the extracted wires (runs/route.rst, 'Last sizing ECO'). An earlier second
+  round that also moved buffers made slew and setup worse and was dropped;
 - the last sizing ECO's detailed route had stalled at about 1,600 violations on clock nets
   that carry the tree's non-default rule (double spacing), whose kept wires break it at the
   register pins once read back. The route stage now drops that rule on the nets it does not
@@ -104,12 +108,13 @@ Open (the slew misses stand with their figures in `signoff/pending`):
   gave byte-identical stage reports from synthesis through the ECO's sizing rounds, the same
   detailed-route violation counts at every iteration and the same final netlist, DEF and
   extracted parasitics (date lines aside) as the build folder of run f3. Its lock check was
-  not applicable, since no locked limits lie beside that checkout; CI runs the lock check;
-- the hand-off views (`make handoff`: LEF, SS and FF Liberty, netlist, SPEF, GDS and SDC)
-  were written from the swapped database, before the last sizing ECO, and no check has judged
-  them; the first writing
-  lacked the SPEF, as the script asked OpenROAD to write parasitics it had only read, and it
-  now copies the extracted file.
+  not applicable, since no locked limits lie beside that checkout; CI runs the lock check.
+  The signed-off run kept that rebuild's stages up to the threshold-voltage swap; the first
+  ECO round, run again from its changed scripts, wrote a database and DEF byte-identical to
+  the earlier one;
+- the hand-off views (`make handoff`: LEF, SS and FF Liberty, netlist, SPEF, GDS and SDC) were
+  written from the final database after the signed-off run, and no check has judged them.
+  The design is one flat level, so no parent reads them here.
 
 ## Use
 
@@ -119,7 +124,7 @@ Open (the slew misses stand with their figures in `signoff/pending`):
 | `make model` | the two Murphi models (outside CI; installs rumur) |
 | `make bench` | the testbench on Verilator |
 | `make place` | synthesis through detailed placement |
-| `make cts route eco final gds` | the later stages: `eco` sizes, buffers and reroutes on the extracted routed database, then swaps threshold voltages without rerouting (`flow/vt_swap.tcl`), then runs a last sizing ECO that reroutes only the nets it changes (`flow/final_eco.tcl`, `flow/final_eco_route.tcl`) |
+| `make cts route eco final gds` | the later stages: `eco` sizes, buffers and reroutes on the extracted routed database, then swaps threshold voltages without rerouting (`flow/vt_swap.tcl`), then runs two rounds of a last sizing ECO that reroute only the nets they change (`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`, `flow/final_eco_route.tcl`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/` |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/doris_ido.toml --record`, the floorplan check on the final database, `make final-checks`, `make scan-shift` and `make xcheck` |
 
