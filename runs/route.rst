@@ -499,3 +499,10 @@ FF), which the first round had brought under the limit by sizing its driver ``_3
 AND2x6; the second round acts only on pins over the limit, so it left that pin as it was. The
 project's own scripts passed (floorplan and scan targets, utilization 59.8%, SLVT share 15.4%
 of 69,105 cells, the scan shift through 16 chains, the four-state run).
+
+A release run of the sign-off command (``signoff run --release``) on the same build at commit
+fe4f819, after ``runs/signoff.csv`` had been recorded, also passed, with the record check
+among its checks::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS doris_ido: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

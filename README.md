@@ -15,7 +15,9 @@ south half and the aligner and skid registers in the east strip.
 
 The design is **signed off**. `make signoff` at commit b0bc50c ended **SIGNOFF PASS**: 28 checks
 passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. The
-project's own scripts passed in the same run. The RTL is frozen at commit 50ce51c and its outline
+project's own scripts passed in the same run. `signoff run --release` on the same build, at
+commit fe4f819, gave SIGNOFF PASS with 29 checks, record among them (the figures lie within 2%
+of `runs/signoff.csv`). The RTL is frozen at commit 50ce51c and its outline
 fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). Setup is met at every corner (SS
 +2.9 ps, TT +133.8, FF +184.0), hold too (FF +3.5 ps), and the worst slew is 319.8 ps at SS
 against the 0.32 ns limit. The flow ends with two rounds of a last sizing ECO that reroute only

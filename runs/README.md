@@ -41,3 +41,4 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | f3 final-eco | 50ce51c, flow 1b51422 | `make signoff` at de17ecd: the one-round last sizing ECO (the same database as the first round), whole sign-off run SIGNOFF OPEN, 27 passed, electrical open with 2 slew pins at SS | +2.9 | 0 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
 | f3 final | 50ce51c, flow b0bc50c (by hand, then under `make`) | second round of the last sizing ECO on the first's extracted wires: one slew driver sized, 2 nets rerouted clean in five iterations, extracted | +2.9 | 0 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
 | f3 final | 50ce51c, flow b0bc50c | `make signoff` at b0bc50c: both rounds of the last sizing ECO, whole sign-off run SIGNOFF PASS, 28 passed; own scripts pass | +2.9 | 0 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
+| f3 final | 50ce51c, commit fe4f819 | `signoff run --release` on the same build: SIGNOFF PASS, 29 passed, record included | +2.9 | 0 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
