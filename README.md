@@ -13,20 +13,20 @@ The picture is the final layout of run f3 after its ECOs (`make layout-image`): 
 row on the north edge as four slices, the small macros on the south edge, the tracker over the
 south half and the aligner and skid registers in the east strip.
 
-The design is **signed off**. `make signoff` at commit b0bc50c ended **SIGNOFF PASS**: 28 checks
-passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. The
-project's own scripts passed in the same run. `signoff run --release` on the same build, at
+The design is **signed off**. `make signoff` at commit b0bc50c ended **SIGNOFF PASS**: 28
+checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge.
+The project's own scripts passed in the same run. `signoff run --release` on the same build, at
 commit fe4f819, gave SIGNOFF PASS with 29 checks, record among them (the figures lie within 2%
-of `runs/signoff.csv`). The RTL is frozen at commit 50ce51c and its outline
-fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). Setup is met at every corner (SS
-+2.9 ps, TT +133.8, FF +184.0), hold too (FF +3.5 ps), and the worst slew is 319.8 ps at SS
-against the 0.32 ns limit. The flow ends with two rounds of a last sizing ECO that reroute only
-the nets they change (`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`,
-`flow/final_eco_route.tcl`); the second sized the one driver whose rerouted wire had left 2 pins
-over the slew limit. That `make signoff` ran on the build folder of the rebuild from an empty
-checkout of commit f4fa652, whose stages up to the threshold-voltage swap it kept, as their
-inputs had not changed; it built both ECO rounds, the GDS, the extraction and the whole
-sign-off run again. The whole flow was not rebuilt from an empty checkout at this commit.
+of `runs/signoff.csv`). The RTL is frozen at commit 50ce51c and its outline fixed (core 233.064
+x 166.590 um, die 237.384 x 170.910 um). Setup is met at every corner (SS +2.9 ps, TT +133.8,
+FF +184.0), hold too (FF +3.5 ps), and the worst slew is 319.8 ps at SS against the 0.32 ns
+limit. The flow ends with two rounds of a last sizing ECO that reroute only the nets they
+change (`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`, `flow/final_eco_route.tcl`); the
+second sized the one driver whose rerouted wire had left 2 pins over the slew limit. That `make
+signoff` ran on the build folder of the rebuild from an empty checkout of commit f4fa652, whose
+stages up to the threshold-voltage swap it kept, as their inputs had not changed; it built both
+ECO rounds, the GDS, the extraction and the whole sign-off run again. The whole flow was not
+rebuilt from an empty checkout at this commit.
 
 ## Targets and results
 
