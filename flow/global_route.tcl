@@ -20,8 +20,7 @@ global_route -end_incremental -congestion_report_file $stages/reports/congestion
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_repair_percent -verbose
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair_timing.rpt
