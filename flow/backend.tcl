@@ -50,15 +50,17 @@ proc read_backend_constraints {} {
   set ::clock_tree_built 1
   read_constraints
   set_false_path -hold -from [get_ports {scan_mode scan_enable}]
-  scale_wire_estimate
   set_wire_rc -clock -layer M5
+  scale_wire_estimate
   set_propagated_clock [all_clocks]
 }
 
 # the platform's wire values came from other designs. On the 438 nets of the 60 worst paths of
 # run f3, the extracted wires had 1.24 times the estimated capacitance and 1.39 times the wire
 # delay at global route, so every signal layer's capacitance is scaled by 1.24 and its
-# resistance by 1.12 (1.39 / 1.24)
+# resistance by 1.12 (1.39 / 1.24). The clock nets keep the platform's values, which their
+# extraction met: scaled, a leaf buffer's input read 235 ps of slew at global route against
+# 112 ps unscaled and under 130 ps extracted
 set estimate_capacitance_scale 1.24
 set estimate_resistance_scale 1.12
 proc scale_wire_estimate {} {
@@ -244,4 +246,57 @@ proc report_vt_mix {stream name} {
   puts $stream [format "%s: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%% (limit 35%%)" $name $total \
     [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}] \
     [expr {100.0 * [dict get $counts SL] / $total}]]
+}
+
+# every net of the clock trees, from the clock ports through buffers, inverters and gates
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk pclk} {
+    lappend nets [$block findNet $port]
+  }
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|CKINV|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# global-route parasitics: the signal nets on the scaled values, the clock nets on the
+# platform's. Both are estimated and merged by net, since read_spef drops every parasitic that
+# its file does not hold
+proc estimate_global_route {} {
+  global stages platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -global_routing -spef_file $stages/estimate_platform.spef
+  scale_wire_estimate
+  estimate_parasitics -global_routing -spef_file $stages/estimate_scaled.spef
+  set stream [open $stages/estimate_clock_nets.txt w]
+  puts $stream [join [clock_nets] "\n"]
+  close $stream
+
+  # the estimate writes a file for each corner
+  foreach corner {ss ff} {
+    puts [exec python3 $::env(PROJECT)/scripts/spef_merge.py $stages/estimate_scaled_$corner.spef \
+      $stages/estimate_platform_$corner.spef $stages/estimate_clock_nets.txt $stages/estimate_$corner.spef]
+    read_spef -corner $corner $stages/estimate_$corner.spef
+    file delete $stages/estimate_scaled_$corner.spef $stages/estimate_platform_$corner.spef \
+      $stages/estimate_$corner.spef
+  }
 }

@@ -24,10 +24,10 @@ for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
   report_stage ${eco_out}_eco_sizing_$round
 }
 
-# slew by driver sizing: repair_design stops on this database with RSZ-0074, as it cannot
-# build trees from the incremental global route of a routed block, and its long-wire buffers
-# of the first ECO (wire*) were legalized far from their loads. A driver takes the SL cell of
-# its family whose drive covers the slew ratio, and the extracted wires are read again.
+# slew by driver sizing: repair_design stops on a routed block with RSZ-0074, as it cannot
+# build trees from the incremental global route, and its long-wire buffers (wire*) were
+# legalized far from their loads. A driver takes the SL cell of its family whose drive covers
+# the slew ratio, and the extracted wires are read again.
 proc size_slew_drivers {report target_ps} {
   set misses [slew_misses $report]
   set resized {}
@@ -90,7 +90,7 @@ if {[sta::worst_slack_scene [sta::find_scene ff] min] < 0 || [sta::worst_slack_s
 }
 report_stage ${eco_out}_eco_repaired
 
-# a long wire that a buffer of the first ECO drives from its input's end keeps its slew at
+# a long wire that a buffer drives from its input's end keeps its slew at
 # the far loads however large the buffer, so the buffer moves halfway to its loads; its two
 # nets are routed again and are timed only once extracted
 set moved {}
