@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 # the fast corner too
 set corner $::env(HANDOFF_CORNER)
 set handoff $::env(HANDOFF_OUT)
-set process [dict get {ss SS ff FF} $corner]
+set process [string toupper $corner]
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
 foreach vt {LVT RVT SLVT} {
@@ -14,7 +14,9 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$name
   }
 }
-foreach lib $macro_views([dict get {ss MACRO_LIBS_WC ff MACRO_LIBS_BC} $corner]) {
+
+# the macros have a typical view only, which stands at every corner
+foreach lib $macro_views([dict get {ss MACRO_LIBS_WC tt MACRO_LIBS_WC ff MACRO_LIBS_BC} $corner]) {
   read_liberty $lib
 }
 read_db $stages/final.odb
@@ -24,10 +26,7 @@ read_spef $stages/final.spef
 # every arc of the model and show the integrating level a better hold than it has
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT)/constraints/func.sdc
-set_propagated_clock [all_clocks]
-read_spef $stages/final.spef
+read_sdc $handoff/doris_ido_func.sdc
 
 write_timing_model -library_name doris_ido_$corner -cell_name doris_ido $handoff/doris_ido_$corner.lib
 if {$corner eq "ss"} {

@@ -28,11 +28,14 @@ ci-early: ci-flow-place-done
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
-# the whole sign-off: every stage from a clean checkout to GDS, the command, then the project's
-# own scripts; every step runs, and any failure fails the target
+# the whole sign-off: every stage from a clean checkout to GDS, the command, the hand-off views
+# and their check, then the project's own scripts; every step runs, and any failure fails the
+# target
 signoff: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.spef
 	@failed=""; \
 	signoff run signoff/$(NAME).toml -j $(FLOW_THREADS) --record --out $(BUILD)/signoff_full || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff-check || failed="$$failed handoff-check"; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_OUT)/final.odb || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory final-checks || failed="$$failed final-checks"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
