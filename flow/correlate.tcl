@@ -68,26 +68,42 @@ if {$mode eq "extracted"} {
   }
   lappend paths $pins
   close $stream
-  set paths [lmap pins $paths {
-    set through {}
-    foreach pin [lrange $pins 1 end-1] {
-      lappend through -through [get_pins $pin]
+  proc pin_or_port {name} {
+    set found [get_pins -quiet $name]
+    if {$found eq ""} {
+      set found [get_ports $name]
     }
-    lindex [find_timing_paths -path_delay max -scenes ss -from [get_pins [lindex $pins 0]] {*}$through \
-      -to [get_pins [lindex $pins end]]] 0
-  }]
+    return $found
+  }
+  set pin_lists $paths
 }
 
+# a path object lasts only until the next search, so each path is written as it is found
 set stream [open $stages/reports/correlation_$mode.txt w]
 set nets {}
 set index 0
-foreach path_end $paths {
-  dump_path $stream [incr index] $path_end
+proc write_path {stream index path_end} {
+  upvar nets nets
+  dump_path $stream $index $path_end
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     if {![sta::Pin_is_top_level_port $pin] && [get_nets -quiet -of_objects $pin] ne ""} {
       lappend nets [get_full_name [get_nets -of_objects $pin]]
     }
+  }
+}
+if {$mode eq "extracted"} {
+  foreach path_end $paths {
+    write_path $stream [incr index] $path_end
+  }
+} else {
+  foreach pins $pin_lists {
+    set through {}
+    foreach pin [lrange $pins 1 end-1] {
+      lappend through -through [pin_or_port $pin]
+    }
+    write_path $stream [incr index] [lindex [find_timing_paths -path_delay max -scenes ss \
+      -from [pin_or_port [lindex $pins 0]] {*}$through -to [pin_or_port [lindex $pins end]]] 0]
   }
 }
 dump_nets $stream $nets

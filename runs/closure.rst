@@ -1,0 +1,201 @@
+Closure at the cause
+====================
+
+The flow signed off at b0bc50c reached its result through a chain of repairs after detailed
+routing: an ECO that resized, buffered and rerouted 1,692 nets (2 hours 52 minutes in the
+rebuild of f4fa652, 41.2 GB peak), a threshold-voltage swap and two rounds of a last sizing
+ECO. A rebuild from an empty checkout took about 7 hours 15 minutes, and the result sat at
+its limits (setup +2.9 ps at SS, slew 319.8 ps against 320 ps, hold +3.5 ps at FF). This
+record covers the causes found in run f3's databases and the rebuilds that followed.
+
+Estimate against extraction
+---------------------------
+
+The 60 worst setup paths at SS of run f3's extracted, filled database were timed again on a
+global route of f3's global-route database with the platform's wire values (the stage's own
+routes are not kept, so the route was run again with the stage's layer adjustments). The
+comparison used an earlier form of ``flow/correlate.tcl`` and ``scripts/correlate.py`` with
+the same paths and fields::
+
+    path  extracted  estimate  start -> end (ps)
+       1     -168.1     -49.1  u_tracker/valid_q[14] -> u_tracker/retire_credits[3]
+       2     -155.2     -18.2  u_tracker/valid_q[14] -> u_tracker/pick_q[40]
+       4     -152.0     +38.1  u_tracker/valid_q[40] -> u_tracker/pick_q[5]
+
+.. list-table::
+   :header-rows: 1
+
+   * - on the 60 worst paths and their nets
+     - run f3, platform values
+     - attempt 2, scaled values
+   * - slack gap, extracted less estimate, mean
+     - -142.2 ps
+     - -58.4 ps
+   * - slack gap, worst
+     - -223.1 ps
+     - -152.1 ps
+   * - wire capacitance, extracted over estimate
+     - 1.24
+     - 1.06
+   * - wire delay, extracted over estimate
+     - 1.39
+     - 1.28
+   * - cell delay, extracted over estimate
+     - 1.09
+     - 1.01
+
+Every path gap has the same sign, so the estimate is short of the routed wires everywhere in
+the tracker rather than on a few detoured nets. The capacitance term is the larger one: the
+platform's values came from other designs, and the tracker's dense matrix wiring couples more.
+The resistance follows from the two ratios (1.39 / 1.24 = 1.12). The flow now scales every
+signal layer's estimated capacitance by 1.24 and its resistance by 1.12
+(``scale_wire_estimate`` in ``flow/backend.tcl``), on the placement estimate from the tree
+stage on and on the global-route estimate.
+
+The attempt 2 column comes from runs by hand of the committed ``flow/correlate.tcl``
+(both modes) and ``scripts/correlate.py`` on attempt 2's filled database and its global-route
+database, routed again in the session as above::
+
+    path  extracted  estimate     gap  start -> end (ps)
+       1      -43.3      43.7   -87.0  u_tracker/last_way_q -> u_tracker/pick_q[26]
+       2      -28.0      52.3   -80.3  u_tracker/valid_q[27] -> u_tracker/pick_valid
+    paths 60, slack gap (extracted less estimate) mean -58.4 ps, worst -152.1 ps
+    wire capacitance on their nets: extracted 2543 fF, estimate 2407 fF, ratio 1.06
+    wire delay: ratio 1.28; cell delay: ratio 1.01
+
+The capacitance now agrees within 6%, but the wire delay is still 28% short, so the
+resistance of the routed wires is about 1.2 times the scaled estimate (1.28 / 1.06), which
+puts its scale near 1.35 rather than 1.12. The gap of the first path, 87 ps, is far from the
+20 ps aimed at. The session's fresh global route is lighter than the stage's own incremental
+one, so part of the gap may lie there; that was not separated.
+
+The clock nets keep the platform's values. Scaled as well (attempt 1's trial), a leaf
+buffer's input read 235 ps of slew at global route against 112 ps unscaled and under 130 ps
+extracted, and hold repair chased the false skew. OpenSTA's ``read_spef`` drops every
+parasitic that its file does not hold, so the global-route estimate is taken twice and the
+clock nets' parasitics on the platform's values are merged into the scaled file by net
+(``scripts/spef_merge.py``) before it is read.
+
+Hold buffers
+------------
+
+The tree stage of run f3 inserted 7,196 hold buffers and global route 529 more. By the pin
+that each buffer drives, in f3's tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers at the tree stage, by load
+     - run f3
+     - trial x1
+   * - scan chain input (SI)
+     - 5,438
+     - 2,660
+   * - BUFx2 of the repair
+     - 1,280
+     - 738
+   * - register D input
+     - 59
+     - 27
+   * - another hold buffer
+     - 29
+     - 0
+   * - SRAM pin
+     - 0
+     - 0
+
+No hold buffer drives an SRAM pin directly. With every hold buffer taken out of f3's tree
+database and the paths timed on placement parasitics, the endpoints with negative hold slack
+at FF were 2,644 scan inputs, 725 register D inputs, 336 SRAM data inputs (246 ``wd_in``, 90
+``wdata_in``) and 18 SRAM address inputs. Most scan inputs missed by under 10 ps (1,496 by 0
+to 10 ps, 797 by 10 to 20 ps, 350 by more), and hold repair adds its 10 ps margin on top,
+which doubles the count it sees. The margin is room for the parent's own hold at the ports;
+the parent never reaches a scan link, and the constraints' 10 ps hold uncertainty still
+applies to it. Hold repair now runs twice (``repair_hold`` in ``flow/backend.tcl``): with the
+margin and the scan inputs excluded, then on the scan inputs alone with none.
+
+The SRAM clock pins arrived 3 to 29 ps after the register mean at FF. Each SRAM is now fed
+two levels higher in the tree (``sram_clock_lead``), so the macros arrive ahead of the
+registers and their 50 ps input hold is met by the skew. The payload macros, whose feed
+reaches the top of the tree after two levels, arrive between 24 ps ahead and 5 ps behind the
+mean at FF in trial x1; the small macros between 30 and 38 ps ahead.
+
+Trial x1 (attempt 1's scripts on f3's placement, the tree without the scaled estimate)
+inserted 1,398 hold buffers with the margin and 2,675 on the scan inputs, 4,073 in all at
+the tree stage against 7,196. Attempt 2's tree stage (and trial x2, whose reports are
+byte-identical to it) inserted 1,291 and 2,532, 3,823 in all, and its global route 115 more.
+Counted by name in the global-route databases, run f3 holds 6,659 hold buffers of 75,659
+instances and attempt 2 holds 3,820 of 72,737.
+
+At global route, attempt 2's second pass, on the scan inputs, found 536 endpoints (worst
+-44.3 ps) and stopped with RSZ-0066 (unable to repair all hold violations) at
+``u_tracker/g_row[4].slot_r[3]/SI``, -9.4 ps, after about 320 buffers, of which its final line
+keeps none. The stage ended at -12.6 ps hold at SS and -9.8 ps at FF, on register paths in the
+tracker, which the post-route ECO repairs.
+
+The tracker's issue loop
+------------------------
+
+``runs/issue_loop_f3.png`` draws the cells of run f3's 60 worst paths (red) over the
+tracker's cells (blue) and the macros (grey), from f3's placed DEF
+(``scripts/cell_map.py``). The paths' cells are spread over the whole tracker, about 210 by
+80 um, since the pick and the retirement credits select among every entry of the age matrix.
+A region constraint would only restate the tracker's own outline, and the matrix is placed at
+a density of 0.45 because a denser one left overflow in runs r1 and f4. No region or density
+change was made; the repair before routing now sees the long wires through the scaled
+estimate and buffers or sizes them there.
+
+Attempts
+--------
+
+Attempt 1 (commit f92597a) was stopped at its tree stage, 15 minutes in, on trial x1's
+global route: with the clock nets on the scaled values the stage ended at -40.8 ps setup,
+-72.4 ps hold at FF and 235 ps of slew at a leaf buffer's input.
+
+Attempt 2 (commit 1d5be1d) ran ``make -j 2 signoff`` in an empty clone with a new build folder,
+at ``make``'s thread counts (8, and 14 for detailed routing). Its stages through global route
+gave reports byte-identical to trial x2. It stopped in the post-route ECO after 2 hours 13
+minutes::
+
+    global_route: setup ss WNS -8.9 ps TNS -46.8 ps, hold ss -12.6 ps, hold ff -9.8 ps
+    detailed route: 51442, 16508, 14567, 1175, 176, 28, 25, 25, 0 violations; 5,382 s, peak 33.9 GB
+    final_eco_before: setup ss WNS -43.3 ps TNS -141.7 ps, hold ss -12.7 ps, hold ff -12.5 ps
+    final_eco_sizing_1: setup ss WNS 0.7 ps TNS 0.0 ps
+    final eco: slew round 1, 48 pins over, 7 drivers resized
+    final eco: slew round 2, 22 pins over, 0 drivers resized
+    final_eco_repaired: setup ss WNS 10.1 ps TNS 0.0 ps, hold ss 0.7 ps, hold ff 0.0 ps
+    Error: final_eco.tcl, 128 invalid command name "NULL"
+
+The buffer-move step looked up each slew driver by its STA name in the database, which
+fails for a name with escaped brackets; it had never met one in the b0bc50c flow. The step
+now takes the instance from STA directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted, before any post-route repair
+     - run f3 (rebuild of f4fa652)
+     - attempt 2
+   * - setup WNS at SS
+     - -168.1 ps
+     - -43.3 ps
+   * - setup TNS at SS
+     - -20,564 ps
+     - -141.7 ps
+   * - pins over the slew limit at SS
+     - 270
+     - 48
+   * - hold buffers in the database
+     - 6,659 at global route
+     - 3,820 at global route
+   * - detailed route
+     - 6,938 s, 8 iterations, 34.4 GB
+     - 5,382 s, 9 iterations, 33.9 GB
+
+Two faults of the single post-route ECO showed here. Sizing left 22 pins over the slew
+limit, on drivers at the largest cell of their family and on register outputs (the worst
+372.3 ps at ``u_tracker/_28309_/B3``, on an age-matrix bit), which the b0bc50c flow's first
+ECO had buffered. The ECO now buffers such a net halfway between its driver and its loads.
+The first form of that step, run once by hand on attempt 2's filled database (below),
+buffered two drivers twice, because a driver's own net had been renamed by the buffer on its
+loads; the form committed since takes each driver once and has not been run.

@@ -42,3 +42,7 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | f3 final | 50ce51c, flow b0bc50c (by hand, then under `make`) | second round of the last sizing ECO on the first's extracted wires: one slew driver sized, 2 nets rerouted clean in five iterations, extracted | +2.9 | 0 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
 | f3 final | 50ce51c, flow b0bc50c | `make signoff` at b0bc50c: both rounds of the last sizing ECO, whole sign-off run SIGNOFF PASS, 28 passed; own scripts pass | +2.9 | 0 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
 | f3 final | 50ce51c, commit fe4f819 | `signoff run --release` on the same build: SIGNOFF PASS, 29 passed, record included | +2.9 | 0 | +3.5 (FF) | | 0 | 10,534 | [route.rst](route.rst) |
+| x1 | 50ce51c, scripts of f92597a on f3's placement (estimate scaled on every net at global route only) | global route and repair | -40.8 | -0.23 | -72.4 (FF) | 0 | | 10,533 | [closure.rst](closure.rst) |
+| attempt 1 | 50ce51c, flow f92597a | `make signoff` from an empty build folder, stopped at the tree stage on x1's result | | | | | | | [closure.rst](closure.rst) |
+| x2 | 50ce51c, scripts of 1d5be1d on f3's placement | clock tree and repair | +1.3 | 0 | -1.1 (FF) | | | 10,263 | [closure.rst](closure.rst) |
+| x2 | 50ce51c, scripts of 1d5be1d | global route and repair | -8.9 | -0.05 | -12.6 (SS) | 0 | | 10,451 | [closure.rst](closure.rst) |
