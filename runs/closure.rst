@@ -199,3 +199,46 @@ ECO had buffered. The ECO now buffers such a net halfway between its driver and 
 The first form of that step, run once by hand on attempt 2's filled database (below),
 buffered two drivers twice, because a driver's own net had been renamed by the buffer on its
 loads; the form committed since takes each driver once and has not been run.
+
+Trial of the fixed ECO on attempt 2's database
+----------------------------------------------
+
+The post-route ECO with the lookup fixed and the first form of the slew buffers was run by
+hand on attempt 2's filled database and parasitics, in the same build folder under its own
+name (``ECO_IN=filled ECO_OUT=trial``, 14 threads)::
+
+    trial eco: slew round 1, 48 pins over, 7 drivers resized
+    trial eco: slew round 2, 22 pins over, 0 drivers resized
+    trial eco: 6 slew buffers inserted
+    trial_eco_repaired: setup ss WNS 10.1 ps TNS 0.0 ps, hold ss 0.7 ps, hold ff 0.0 ps
+    trial eco: largest move of a routed cell 1.30 um (u_tracker/_32382_)
+    trial eco: 210 cells new, resized to another footprint or moved, 440 nets routed again
+
+Its detailed route (``flow/final_eco_route.tcl``) stopped in its third iteration, after 26
+minutes at 36.3 GB, with 5,488 and then 1,642 violations::
+
+    [ERROR DRT-1231] Pin u_axi_egress/g_w_slice\[1\].out_r\[43\]$_DFF_P_/D does not have access point
+
+That register was neither resized nor moved by the ECO, so a new or moved neighbour took its
+pin's access; which one was not traced. The trial gives no extracted result, and the slew
+buffers, the hold repair's buffers and the setup margin of this ECO are untried after routing.
+
+Next
+----
+
+Two attempts have missed: attempt 1 stopped before routing, attempt 2 in its post-route ECO.
+The next attempt starts from the flow of 1d5be1d with the fixes of 860e472 and still has to
+answer:
+
+- the wire resistance scale (the correlation above puts it near 1.35, not 1.12), and how much
+  of the remaining gap is the session's fresh global route;
+- why hold repair's scan-input pass at global route ends with RSZ-0066 and keeps none of its
+  buffers, leaving about 500 scan-input misses to the post-route ECO;
+- the pin access lost in the ECO's reroute (DRT-1231);
+- the clock-pin slew: attempt 2's global route reads 73.8 ps at SS and 65.1 ps at FF at a
+  far-register leaf of a tracker row (run f3: 63.6 and 54.3 ps, which extracted to 55.2 ps at
+  TT against sign-off's 60 ps); the tracker's row clocks span up to 150 um, as in run f3;
+- the time: attempt 2 reached the extracted routed database in 2 hours 3 minutes (detailed
+  route 1 hour 30 minutes at 33.9 GB), which leaves about 3 hours of the 5 for the ECO, its
+  reroute, the sign-off run (about 31 minutes), the hand-off views and their check (about 20
+  minutes) and the own scripts.

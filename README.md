@@ -28,6 +28,19 @@ stages up to the threshold-voltage swap it kept, as their inputs had not changed
 ECO rounds, the GDS, the extraction and the whole sign-off run again. The whole flow was not
 rebuilt from an empty checkout at this commit.
 
+Work since then (runs/closure.rst) looked for the causes of that chain of repairs and tried a
+shorter flow. The global-route estimate was 1.24 times light on wire capacitance and 1.39 on
+wire delay in the tracker, and most hold buffers served the scan chain inputs, not the SRAM
+pins. A flow with a scaled estimate, early SRAM clocks, no hold margin on the scan inputs and
+one post-route ECO (attempt 2, commit 1d5be1d) was run with `make signoff` from an empty build
+folder: it reached the extracted routed database in 2 hours 3 minutes at -43.3 ps setup and 48
+slew pins (the b0bc50c flow: -168.1 ps and 270 pins there), and stopped on a fault of its
+post-route ECO. No new flow has yet passed from an empty build folder, so `make signoff` runs
+the b0bc50c flow, whose rebuild from an empty build folder takes about 7 hours 15 minutes. The
+hand-off views now stand alone and have their own check (`make handoff-check`), which passes
+42 items on the signed-off database (runs/handoff.rst); `make signoff` runs both after the
+sign-off command, and no `make signoff` has yet run with them.
+
 ## Targets and results
 
 Figures come from the whole sign-off run of `make signoff` at commit b0bc50c on run f3 after
@@ -89,11 +102,18 @@ Open, and weaknesses of the closed design:
   route again and puts it back afterwards; the sign-off command's routing check holds such
   nets to the LEF's spacing and passes. Every kept wire is the first ECO's routed and
   checked one;
-- the ECO's detailed route took 2 hours 37 minutes for 1,692 rerouted nets, and the global-route
-  estimate used before routing is far lighter than the extracted wires in the tracker (+1.3 ps
-  estimated, -168.1 ps extracted), which is why the issue loop was only seen after routing;
-- hold repair inserts about 7,200 buffers after the tree, most of them for the SRAM models'
-  hold at their data, mask and address pins;
+- the ECO's detailed route took 2 hours 37 minutes for 1,692 rerouted nets, because the
+  global-route estimate used before routing is light against the extracted wires in the
+  tracker (+1.3 ps estimated, -168.1 ps extracted). Scaled (attempt 2), the estimate still
+  reads the worst paths 58 ps light on average, the wire resistance now being the short term;
+- hold repair inserts about 7,200 buffers after the tree, over 5,400 of them at scan chain
+  inputs, where the flow's 10 ps hold margin doubles the misses; no hold buffer drives an SRAM
+  pin directly. Attempt 2's flow halves the count (3,820);
+- a `make signoff` from an empty build folder within 5 hours has not been reached. Attempt 2
+  stopped in its post-route ECO (a name lookup that fails on escaped brackets, since fixed),
+  whose sizing also left 22 slew pins that only buffers can mend; the fixed ECO, with such
+  buffers, has run once by hand on attempt 2's database, and its reroute stopped on a pin
+  that had lost its access point (DRT-1231; runs/closure.rst);
 - two drawn mutants survive: the first stage of the clk-side presetn synchronizer in
   apb_regs stuck at 1, and the loss of `alloc_valid`'s reset in the header decoder. Neither
   changes a port under legal stimulus, as read from the RTL and seen in simulation: presetn
@@ -114,9 +134,13 @@ Open, and weaknesses of the closed design:
   The signed-off run kept that rebuild's stages up to the threshold-voltage swap; the first
   ECO round, run again from its changed scripts, wrote a database and DEF byte-identical to
   the earlier one;
-- the hand-off views (`make handoff`: LEF, SS and FF Liberty, netlist, SPEF, GDS and SDC) were
-  written from the final database after the signed-off run, and no check has judged them.
-  The design is one flat level, so no parent reads them here.
+- the hand-off views were written from the signed-off database and checked
+  (`make handoff-check`, 42 items, runs/handoff.rst) in a build folder of their own, not by a
+  `make signoff`. The Liberty models give clock-to-output up to 15.3 ps early (the check's
+  tolerance is 16 ps, and the integration notes ask the parent to add it), carry the late
+  delay only, and are nominal (no derates or uncertainty). In shift mode plain STA clocks only
+  2,964 of 13,135 registers through the clock gates, so the shift figures are compared as
+  notes only.
 
 ## Use
 
@@ -127,8 +151,9 @@ Open, and weaknesses of the closed design:
 | `make bench` | the testbench on Verilator |
 | `make place` | synthesis through detailed placement |
 | `make cts route eco final gds` | the later stages: `eco` sizes, buffers and reroutes on the extracted routed database, then swaps threshold voltages without rerouting (`flow/vt_swap.tcl`), then runs two rounds of a last sizing ECO that reroute only the nets they change (`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`, `flow/final_eco_route.tcl`) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/` |
-| `make signoff` | every stage from a clean checkout, then `signoff run signoff/doris_ido.toml --record`, the floorplan check on the final database, `make final-checks`, `make scan-shift` and `make xcheck` |
+| `make handoff` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode with every value resolved, the memory-list script and its macro list |
+| `make handoff-check` | the views against each other, the planned pins and sign-off's slack, in plain OpenSTA sessions |
+| `make signoff` | every stage from a clean checkout, then `signoff run signoff/doris_ido.toml --record`, `make handoff` and `make handoff-check`, the floorplan check on the final database, `make final-checks`, `make scan-shift` and `make xcheck` |
 
 `build/` is the build folder. The flow uses 8 threads, and detailed routing 14, for repeatable results.
 

@@ -46,3 +46,6 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | attempt 1 | 50ce51c, flow f92597a | `make signoff` from an empty build folder, stopped at the tree stage on x1's result | | | | | | | [closure.rst](closure.rst) |
 | x2 | 50ce51c, scripts of 1d5be1d on f3's placement | clock tree and repair | +1.3 | 0 | -1.1 (FF) | | | 10,263 | [closure.rst](closure.rst) |
 | x2 | 50ce51c, scripts of 1d5be1d | global route and repair | -8.9 | -0.05 | -12.6 (SS) | 0 | | 10,451 | [closure.rst](closure.rst) |
+| attempt 2 | 50ce51c, flow 1d5be1d | `make signoff` from an empty build folder: global route and repair (reports identical to x2) | -8.9 | -0.05 | -12.6 (SS) | 0 | | 10,451 | [closure.rst](closure.rst) |
+| attempt 2 | 50ce51c, flow 1d5be1d | detailed route and fill, extracted; stopped in the post-route ECO after 2 h 13 min (driver lookup fault) | -43.3 | -0.14 | -12.7 (SS) | | 0 | 10,451 | [closure.rst](closure.rst) |
+| attempt 2 trial | 50ce51c, post-route ECO with the lookup fix and the first form of its slew buffers (before 860e472), by hand on attempt 2's filled database | post-route ECO before routing, estimated; its reroute stopped with DRT-1231 after 26 min | +10.1 | 0 | 0.0 (FF) | | 1,642 at the stop | 10,470 | [closure.rst](closure.rst) |
