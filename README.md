@@ -114,6 +114,12 @@ Open, and weaknesses of the closed design:
   whose sizing also left 22 slew pins that only buffers can mend; the fixed ECO, with such
   buffers, has run once by hand on attempt 2's database, and its reroute stopped on a pin
   that had lost its access point (DRT-1231; runs/closure.rst);
+- the extraction rules (`*.spef` in `mk/backend.mk`) follow file dates, not contents. In a
+  fresh checkout `flow/extract.tcl` is newer than an existing build folder's parasitics, so
+  `make` extracts again, and the new file differs in its date line, which changes the key of
+  the stage after it. A `make handoff` on the signed-off build folder did that for
+  `filled.spef` and was stopped as the first ECO began again; that folder's later stages are
+  intact, but `make` would now rebuild them. A build from an empty folder is not affected;
 - two drawn mutants survive: the first stage of the clk-side presetn synchronizer in
   apb_regs stuck at 1, and the loss of `alloc_valid`'s reset in the header decoder. Neither
   changes a port under legal stimulus, as read from the RTL and seen in simulation: presetn
