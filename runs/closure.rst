@@ -233,7 +233,12 @@ answer:
 - the wire resistance scale (the correlation above puts it near 1.35, not 1.12), and how much
   of the remaining gap is the session's fresh global route;
 - why hold repair's scan-input pass at global route ends with RSZ-0066 and keeps none of its
-  buffers, leaving about 500 scan-input misses to the post-route ECO;
+  buffers, leaving about 500 scan-input misses to the post-route ECO. Its last endpoint,
+  ``u_tracker/g_row[4].slot_r[3]/SI``, fed from ``g_row[7].slot_r[4]``, has 1,073.7 ps of
+  setup slack, so setup does not stop the repair; timed on trial x2's global-route database
+  with placement parasitics, its capture clock arrives 45.5 ps after its launch clock at FF
+  (row 4's gated tree ends in a 36.9 ps buffer stage against row 7's 21.3 ps), so a scan link
+  between two tracker rows needs that much delay;
 - the pin access lost in the ECO's reroute (DRT-1231);
 - the clock-pin slew: attempt 2's global route reads 73.8 ps at SS and 65.1 ps at FF at a
   far-register leaf of a tracker row (run f3: 63.6 and 54.3 ps, which extracted to 55.2 ps at
