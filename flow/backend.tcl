@@ -7,6 +7,7 @@ set clock_cluster_diameter 20
 set clock_leaf_reach 30.0
 set clock_gate_step 20.0
 set sram_clock_reach 50.0
+set sram_clock_lead 2
 
 # routing: track reductions for global route, by layer. The overflow sits in the tracker
 # matrices on the horizontal layers (M2, M4, M6) at the platform's 0.25 while the block uses
@@ -28,6 +29,20 @@ set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_
 set hold_buffer_percent 25
 set tns_repair_percent 10
 
+# the margin is room for the parent's own hold at the ports and is kept off the scan chain
+# inputs, which the parent never reaches and which the constraints' 10 ps hold uncertainty
+# covers. With it, the chains took over 5,400 of run f3's 7,196 hold buffers
+set scan_hold_margin 0
+proc repair_hold {} {
+  global hold_cells hold_margin scan_hold_margin hold_buffer_percent
+  unset_dont_use [get_lib_cells $hold_cells]
+  set chain_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI"]
+  set_false_path -hold -to $chain_inputs
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+  unset_path_exceptions -hold -to $chain_inputs
+  repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+}
+
 # constraints once the tree is built, with the scan controls' hold left out: both sign-off
 # modes hold them constant, and their free input delay counts from the clock source, which
 # makes every scan-enable pin a hold miss of the whole insertion delay
@@ -36,7 +51,36 @@ proc read_backend_constraints {} {
   read_constraints
   set_false_path -hold -from [get_ports {scan_mode scan_enable}]
   set_wire_rc -clock -layer M5
+  scale_wire_estimate
   set_propagated_clock [all_clocks]
+}
+
+# the platform's wire values came from other designs. On the 438 nets of the 60 worst paths of
+# run f3, the extracted wires had 1.24 times the estimated capacitance and 1.39 times the wire
+# delay at global route, so every signal layer's capacitance is scaled by 1.24 and its
+# resistance by 1.12 (1.39 / 1.24). The clock nets keep the platform's values, which their
+# extraction met: scaled, a leaf buffer's input read 235 ps of slew at global route against
+# 112 ps unscaled and under 130 ps extracted
+set estimate_capacitance_scale 1.24
+set estimate_resistance_scale 1.12
+proc scale_wire_estimate {} {
+  global platform_dir estimate_capacitance_scale estimate_resistance_scale
+  set stream [open $platform_dir/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  set scaled 0
+  foreach {-> layer resistance capacitance} [regexp -all -inline -line \
+      {^set_layer_rc -layer (M[2-9]) -resistance (\S+) -capacitance (\S+)$} $text] {
+    set_layer_rc -layer $layer -resistance [expr {$resistance * $estimate_resistance_scale}] \
+      -capacitance [expr {$capacitance * $estimate_capacitance_scale}]
+    incr scaled
+  }
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text -> resistance capacitance]
+      || $scaled < 6} {
+    error "scale_wire_estimate: the platform's wire values were not found"
+  }
+  set_wire_rc -signal -resistance [expr {$resistance * $estimate_resistance_scale}] \
+    -capacitance [expr {$capacitance * $estimate_capacitance_scale}]
 }
 
 # a stage after the tree: the constraints are read once parasitics exist, so that the port
@@ -202,4 +246,57 @@ proc report_vt_mix {stream name} {
   puts $stream [format "%s: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%% (limit 35%%)" $name $total \
     [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}] \
     [expr {100.0 * [dict get $counts SL] / $total}]]
+}
+
+# every net of the clock trees, from the clock ports through buffers, inverters and gates
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk pclk} {
+    lappend nets [$block findNet $port]
+  }
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|CKINV|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# global-route parasitics: the signal nets on the scaled values, the clock nets on the
+# platform's. Both are estimated and merged by net, since read_spef drops every parasitic that
+# its file does not hold
+proc estimate_global_route {} {
+  global stages platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -global_routing -spef_file $stages/estimate_platform.spef
+  scale_wire_estimate
+  estimate_parasitics -global_routing -spef_file $stages/estimate_scaled.spef
+  set stream [open $stages/estimate_clock_nets.txt w]
+  puts $stream [join [clock_nets] "\n"]
+  close $stream
+
+  # the estimate writes a file for each corner
+  foreach corner {ss ff} {
+    puts [exec python3 $::env(PROJECT)/scripts/spef_merge.py $stages/estimate_scaled_$corner.spef \
+      $stages/estimate_platform_$corner.spef $stages/estimate_clock_nets.txt $stages/estimate_$corner.spef]
+    read_spef -corner $corner $stages/estimate_$corner.spef
+    file delete $stages/estimate_scaled_$corner.spef $stages/estimate_platform_$corner.spef \
+      $stages/estimate_$corner.spef
+  }
 }

@@ -7,6 +7,7 @@ set final_setup_margin 10
 set final_slew_target 290.0
 set final_sizing_rounds 3
 set final_hold_margin 0
+set final_slew_buffer BUFx6f_ASAP7_75t_SL
 
 read_extracted
 set block [ord::get_db_block]
@@ -24,10 +25,10 @@ for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
   report_stage ${eco_out}_eco_sizing_$round
 }
 
-# slew by driver sizing: repair_design stops on this database with RSZ-0074, as it cannot
-# build trees from the incremental global route of a routed block, and its long-wire buffers
-# of the first ECO (wire*) were legalized far from their loads. A driver takes the SL cell of
-# its family whose drive covers the slew ratio, and the extracted wires are read again.
+# slew by driver sizing: repair_design stops on a routed block with RSZ-0074, as it cannot
+# build trees from the incremental global route, and its long-wire buffers (wire*) were
+# legalized far from their loads. A driver takes the SL cell of its family whose drive covers
+# the slew ratio, and the extracted wires are read again.
 proc size_slew_drivers {report target_ps} {
   set misses [slew_misses $report]
   set resized {}
@@ -80,6 +81,47 @@ for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
   }
 }
 
+# a slew that driver sizing left, at the largest cell of the driver's family or on a register
+# output, takes a buffer halfway between the driver and its loads, which halves the wire that
+# each drives
+set drivers {}
+foreach miss [slew_misses $stages/reports/${eco_out}_eco_slew_left.txt] {
+  set pin [miss_pin [lindex $miss 0]]
+  if {$pin eq ""} {
+    continue
+  }
+  set net_drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $net_drivers] == 1 && ![dict exists $drivers [get_full_name $net_drivers]]} {
+    dict set drivers [get_full_name $net_drivers] [list $net_drivers [lindex $miss 0] [lindex $miss 2]]
+  }
+}
+
+# the buffer takes every load, and the driver keeps a short net to it
+set slew_buffers 0
+dict for {name entry} $drivers {
+  lassign $entry driver_pin miss slew
+  set driver [[sta::sta_to_db_inst [get_cells -of_objects $driver_pin]] findITerm [get_property $driver_pin lib_pin_name]]
+  set net [$driver getNet]
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] -> x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2}]
+  set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2}]
+  insert_buffer -buffer_cell $final_slew_buffer -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] \
+    -buffer_name slew_buffer_$slew_buffers -net_name slew_net_$slew_buffers
+  puts "$eco_out eco: buffer slew_buffer_$slew_buffers after $name for $slew ps at $miss"
+  incr slew_buffers
+}
+puts "$eco_out eco: $slew_buffers slew buffers inserted"
+
 # setup once more around the larger drivers, and hold only where a path now misses
 repair_timing -setup -setup_margin $final_setup_margin -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
@@ -90,7 +132,7 @@ if {[sta::worst_slack_scene [sta::find_scene ff] min] < 0 || [sta::worst_slack_s
 }
 report_stage ${eco_out}_eco_repaired
 
-# a long wire that a buffer of the first ECO drives from its input's end keeps its slew at
+# a long wire that a buffer drives from its input's end keeps its slew at
 # the far loads however large the buffer, so the buffer moves halfway to its loads; its two
 # nets are routed again and are timed only once extracted
 set moved {}
@@ -98,7 +140,7 @@ foreach miss [slew_misses $stages/reports/${eco_out}_eco_slew_estimated.txt] {
   set name [lindex $miss 0]
   set pin [miss_pin $name]
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     if {[dict exists $moved [$inst getName]] || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
       continue
     }

@@ -1,6 +1,6 @@
-# rounds of the last sizing ECO (flow/final_eco.tcl, flow/final_slew_eco.tcl): ECO_IN names
-# the routed database and its parasitics, ECO_OUT the round, whose database before routing
-# (ECO_OUT_placed) and list of changed nets (ECO_OUT_nets.txt) flow/final_eco_route.tcl takes on
+# the post-route ECO (flow/final_eco.tcl): ECO_IN names the routed database and its
+# parasitics, ECO_OUT the result, whose database before routing (ECO_OUT_placed) and list of
+# changed nets (ECO_OUT_nets.txt) flow/final_eco_route.tcl takes on
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 

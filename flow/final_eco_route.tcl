@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-# detailed route of a round of the last sizing ECO (flow/final_eco_procs.tcl, ECO_OUT names the
-# round) on the database that it saved; writes the round's database, DEF and netlist
+# detailed route of the post-route ECO (flow/final_eco_procs.tcl, ECO_OUT names its result) on
+# the database that it saved; writes the result's database, DEF and netlist
 set eco_out $::env(ECO_OUT)
 read_db $stages/${eco_out}_placed.odb
 set block [ord::get_db_block]
@@ -22,7 +22,7 @@ foreach name [split [string trim [read $stream]] "\n"] {
 close $stream
 
 # The detailed router routes again every net that has a guide, and with all 830,022 guides
-# the first ECO rerouted the whole block. Only the changed nets and the nets of cells within
+# an ECO rerouted the whole block in run f3. Only the changed nets and the nets of cells within
 # reach of their pins keep their guides here; every other net keeps its extracted wire.
 #
 # Such a kept wire is checked under its net's rule. The tree's trunk nets and the far-register
@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# guides and rules of the nets not routed again, put back after routing: the next round's
+# guides and rules of the nets not routed again, put back after routing: a later
 # incremental global route needs every net's guides (with only a few thousand nets' guides,
 # estimate_parasitics -global_routing stops with EST-0005), and the database keeps the tree's
 # rules
@@ -100,7 +100,7 @@ foreach net [$block getNets] {
 }
 puts "$eco_out route: [dict size $neighbours] nets keep their guides, guides cleared on $cleared routed nets, $rules_dropped of them drop their non-default rule"
 
-# a round that changed nothing keeps its wires as they are
+# an ECO that changed nothing keeps its wires as they are
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $stages/reports/${eco_out}_route_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter $detail_route_iterations -verbose 1
