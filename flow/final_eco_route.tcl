@@ -21,9 +21,28 @@ foreach name [split [string trim [read $stream]] "\n"] {
 }
 close $stream
 
+set changed {}
+set stream [open $stages/${eco_out}_cells.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+  if {$name eq ""} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "$eco_out route: cell $name not in the database"
+  }
+  lappend changed $inst
+}
+close $stream
+
 # The detailed router routes again every net that has a guide, and with all 830,022 guides
-# an ECO rerouted the whole block in run f3. Only the changed nets and the nets of cells within
-# reach of their pins keep their guides here; every other net keeps its extracted wire.
+# an ECO rerouted the whole block in run f3. Only the changed nets and the small nets of cells
+# within reach of a changed cell keep their guides here; every other net keeps its extracted
+# wire. The reach counted once from every pin of every changed net, which kept 20,702 nets'
+# guides for 440 changed nets in the trial on attempt 2's database (26 minutes, 36.3 GB, and
+# a register pin's access lost, DRT-1231); an unchanged pin keeps its place and its wires, so
+# the reach now counts from the changed cells alone, and a neighbour's net of more than
+# neighbour_pin_limit pins keeps its wire.
 #
 # Such a kept wire is checked under its net's rule. The tree's trunk nets and the far-register
 # leaf nets that insert_buffer made from them carry the tree's non-default rule (double
@@ -33,17 +52,16 @@ close $stream
 # that is not routed again therefore drops its non-default rule here; the deck that signs off
 # the layout knows no such rule.
 set reach [expr {1 * [$block getDbUnitsPerMicron]}]
+set neighbour_pin_limit 64
 set bucket [expr {10 * [$block getDbUnitsPerMicron]}]
 set windows {}
-foreach net [dict values $touched] {
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    set window [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                  [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    for {set column [expr {[lindex $window 0] / $bucket - 1}]} {$column <= [lindex $window 2] / $bucket} {incr column} {
-      for {set row [expr {[lindex $window 1] / $bucket - 1}]} {$row <= [lindex $window 3] / $bucket} {incr row} {
-        dict lappend windows "$column $row" $window
-      }
+foreach inst $changed {
+  set box [$inst getBBox]
+  set window [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  for {set column [expr {[lindex $window 0] / $bucket - 1}]} {$column <= [lindex $window 2] / $bucket} {incr column} {
+    for {set row [expr {[lindex $window 1] / $bucket - 1}]} {$row <= [lindex $window 3] / $bucket} {incr row} {
+      dict lappend windows "$column $row" $window
     }
   }
 }
@@ -62,7 +80,8 @@ foreach inst [$block getInsts] {
     if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
+            && [llength [$net getITerms]] <= $neighbour_pin_limit} {
           dict set neighbours [$net getName] $net
         }
       }

@@ -12,14 +12,16 @@ global_route -congestion_iterations 50 -congestion_report_file $stages/reports/c
 estimate_global_route
 report_stage global_route_initial
 
-# repair with global-route parasitics; moved cells are routed again incrementally
-repair_design -slew_margin 10 -cap_margin 10
+# repair with global-route parasitics; moved cells are routed again incrementally. The slew
+# margin is 15%: with 10%, attempt 2's extracted layout had 48 pins over the limit, 22 of them
+# beyond what sizing could mend after routing
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair_design.rpt
 estimate_global_route
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_repair_percent -verbose
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_repair_percent -verbose
 repair_hold
 global_route -start_incremental
 detailed_placement

@@ -54,7 +54,7 @@ $$(FLOW_OUT)/$(2)_placed.key: $$(FLOW_OUT)/$(1).odb $$(FLOW_OUT)/$(1).spef FORCE
 $$(FLOW_OUT)/$(2)_placed.odb: $$(FLOW_OUT)/$(2)_placed.key
 	$$(call run_stage,$(2)_eco,ECO_IN=$(1) ECO_OUT=$(2) $$(call ROUTE_STAGE,$(3)))
 $$(FLOW_OUT)/$(2).key: $$(FLOW_OUT)/$(2)_placed.odb FORCE
-	@$$(STAGE_KEY) $$@ $$(FLOW_OUT)/$(2)_placed.odb $$(FLOW_OUT)/$(2)_nets.txt \
+	@$$(STAGE_KEY) $$@ $$(FLOW_OUT)/$(2)_placed.odb $$(FLOW_OUT)/$(2)_nets.txt $$(FLOW_OUT)/$(2)_cells.txt \
 	  flow/final_eco_route.tcl $$(BACKEND_COMMON)
 $$(FLOW_OUT)/$(2).odb: $$(FLOW_OUT)/$(2).key
 	$$(call run_stage,$(2)_route,ECO_OUT=$(2) $$(call ROUTE_STAGE,final_eco_route))
