@@ -2,11 +2,13 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] final_eco_procs.tcl]
 
-# The margins are small because every untouched net keeps its extracted wire.
+# The margins are small because every untouched net keeps its extracted wire. The nets of the
+# changed cells and of the cells beside them are routed again (flow/final_eco_route.tcl), and
+# hold keeps 3 ps for that: attempt 2's trial of this ECO ended at 0.0 ps of hold at FF
 set final_setup_margin 10
 set final_slew_target 290.0
 set final_sizing_rounds 3
-set final_hold_margin 0
+set final_hold_margin 3
 set final_slew_buffer BUFx6f_ASAP7_75t_SL
 
 read_extracted
@@ -126,9 +128,48 @@ puts "$eco_out eco: $slew_buffers slew buffers inserted"
 repair_timing -setup -setup_margin $final_setup_margin -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 read_extracted_wires
-if {[sta::worst_slack_scene [sta::find_scene ff] min] < 0 || [sta::worst_slack_scene [sta::find_scene ss] min] < 0} {
+set hold_floor [expr {$final_hold_margin * 1e-12}]
+if {[sta::worst_slack_scene [sta::find_scene ff] min] < $hold_floor
+    || [sta::worst_slack_scene [sta::find_scene ss] min] < $hold_floor} {
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 1 -verbose
+}
+
+# a hold pass that cannot mend one endpoint keeps none of its buffers (RSZ-0066, as at
+# attempt 2's global route), so endpoints that still miss are repaired again in groups of 10,
+# worst first, each with every other endpoint set aside
+proc hold_misses {pins} {
+  set misses {}
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < 0} {
+      lappend misses [list $slack $pin]
+    }
+  }
+  return [lmap miss [lsort -real -index 0 $misses] {lindex $miss 1}]
+}
+if {[sta::worst_slack_scene [sta::find_scene ff] min] < 0 || [sta::worst_slack_scene [sta::find_scene ss] min] < 0} {
+  set endpoints [concat [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] \
+    [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "direction == input"]]
+  set misses [hold_misses $endpoints]
+  puts "$eco_out eco: [llength $misses] endpoints still miss hold, repaired in groups"
+  for {set first 0} {$first < [llength $misses]} {incr first 10} {
+    set names {}
+    foreach pin [lrange $misses $first [expr {$first + 9}]] {
+      dict set names [get_full_name $pin] 1
+    }
+    set others {}
+    foreach pin $endpoints {
+      if {![dict exists $names [get_full_name $pin]]} {
+        lappend others $pin
+      }
+    }
+    set_false_path -hold -to $others
+    repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 1 -verbose
+    unset_path_exceptions -hold -to $others
+  }
+  read_extracted_wires
+  puts "$eco_out eco: [llength [hold_misses $endpoints]] endpoints miss hold after the groups"
 }
 report_stage ${eco_out}_eco_repaired
 

@@ -41,8 +41,10 @@ close $stream
 # wire. The reach counted once from every pin of every changed net, which kept 20,702 nets'
 # guides for 440 changed nets in the trial on attempt 2's database (26 minutes, 36.3 GB, and
 # a register pin's access lost, DRT-1231); an unchanged pin keeps its place and its wires, so
-# the reach now counts from the changed cells alone, and a neighbour's net of more than
-# neighbour_pin_limit pins keeps its wire.
+# the reach now counts from the changed cells alone, 0.2 um (the cells that abut a changed
+# cell in its row and the rows beside it), and a neighbour's net of more than
+# neighbour_pin_limit pins keeps its wire. On that trial's ECO (213 changed cells, 453 nets)
+# this keeps 2,334 nets' guides at 0.2 um, 4,440 at 0.5 um and 8,406 at 1 um.
 #
 # Such a kept wire is checked under its net's rule. The tree's trunk nets and the far-register
 # leaf nets that insert_buffer made from them carry the tree's non-default rule (double
@@ -51,7 +53,7 @@ close $stream
 # after the first iteration lay on them, whether their guides were kept or cleared. A net
 # that is not routed again therefore drops its non-default rule here; the deck that signs off
 # the layout knows no such rule.
-set reach [expr {1 * [$block getDbUnitsPerMicron]}]
+set reach [expr {int(0.2 * [$block getDbUnitsPerMicron])}]
 set neighbour_pin_limit 64
 set bucket [expr {10 * [$block getDbUnitsPerMicron]}]
 set windows {}
@@ -118,6 +120,19 @@ foreach net [$block getNets] {
   }
 }
 puts "$eco_out route: [dict size $neighbours] nets keep their guides, guides cleared on $cleared routed nets, $rules_dropped of them drop their non-default rule"
+
+# a neighbour's net routed again over its old wire lost a register pin's access in the trial
+# on attempt 2's database (DRT-1231 on u_axi_egress/g_w_slice[1].out_r[43]/D, a pin that the
+# ECO had not touched), so the neighbours' wires go too and each net with a guide is routed
+# from its guides alone
+set unwired 0
+dict for {name net} $neighbours {
+  if {![dict exists $touched $name] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+puts "$eco_out route: $unwired neighbour nets lose their wires"
 
 # an ECO that changed nothing keeps its wires as they are
 if {[dict size $touched] > 0} {
