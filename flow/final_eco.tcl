@@ -136,8 +136,8 @@ if {[sta::worst_slack_scene [sta::find_scene ff] min] < $hold_floor
 }
 
 # a hold pass that cannot mend one endpoint keeps none of its buffers (RSZ-0066, as at
-# attempt 2's global route), so endpoints that still miss are repaired again in groups of 10,
-# worst first, each with every other endpoint set aside
+# attempt 2's global route), so endpoints that still miss are repaired again in groups, worst
+# first, each with every other endpoint set aside: groups of 50, then of 10 for what is left
 proc hold_misses {pins} {
   set misses {}
   foreach pin $pins {
@@ -153,23 +153,26 @@ if {[sta::worst_slack_scene [sta::find_scene ff] min] < 0 || [sta::worst_slack_s
     [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "direction == input"]]
   set misses [hold_misses $endpoints]
   puts "$eco_out eco: [llength $misses] endpoints still miss hold, repaired in groups"
-  for {set first 0} {$first < [llength $misses]} {incr first 10} {
-    set names {}
-    foreach pin [lrange $misses $first [expr {$first + 9}]] {
-      dict set names [get_full_name $pin] 1
-    }
-    set others {}
-    foreach pin $endpoints {
-      if {![dict exists $names [get_full_name $pin]]} {
-        lappend others $pin
+  foreach size {50 10} {
+    for {set first 0} {$first < [llength $misses]} {incr first $size} {
+      set names {}
+      foreach pin [lrange $misses $first [expr {$first + $size - 1}]] {
+        dict set names [get_full_name $pin] 1
       }
+      set others {}
+      foreach pin $endpoints {
+        if {![dict exists $names [get_full_name $pin]]} {
+          lappend others $pin
+        }
+      }
+      set_false_path -hold -to $others
+      repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 1 -verbose
+      unset_path_exceptions -hold -to $others
     }
-    set_false_path -hold -to $others
-    repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 1 -verbose
-    unset_path_exceptions -hold -to $others
+    read_extracted_wires
+    set misses [hold_misses $endpoints]
+    puts "$eco_out eco: [llength $misses] endpoints miss hold after groups of $size"
   }
-  read_extracted_wires
-  puts "$eco_out eco: [llength [hold_misses $endpoints]] endpoints miss hold after the groups"
 }
 report_stage ${eco_out}_eco_repaired
 
