@@ -4,14 +4,9 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set min_clock_layer M4
 set clock_cluster_size 10
 set clock_cluster_diameter 20
-# a register farther than clock_leaf_reach from its leaf buffer moves to a nearer leaf or takes
-# a leaf buffer of its own (flow/cts.tcl). At 30 um, a tracker row's leaf drove nine registers
-# over 53 um, and attempt 2's extracted layout read 71.6 ps of slew at SS and 61.4 ps at FF at
-# u_tracker/g_row[20].credits_r[1], 21.5 um from its buffer (sign-off's limit is 60 ps at TT)
-set clock_leaf_reach 20.0
+set clock_leaf_reach 30.0
 set clock_gate_step 20.0
 set sram_clock_reach 50.0
-set sram_clock_lead 2
 
 # routing: track reductions for global route, by layer. The overflow sits in the tracker
 # matrices on the horizontal layers (M2, M4, M6) at the platform's 0.25 while the block uses
@@ -25,9 +20,6 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 
 # repair: setup at ss, hold at ss and ff with room for the top level's own hold
 set setup_margin 0
-# at global route the estimate is scaled to the extraction, but path by path it still scatters
-# (attempt 2: up to 152 ps on its worst path), so setup keeps 10 ps for the routed wires
-set route_setup_margin 10
 set hold_margin 10
 
 # the platform bars every *xp* cell, the delay cells among them, which leaves hold repair only
@@ -35,62 +27,6 @@ set hold_margin 10
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 set hold_buffer_percent 25
 set tns_repair_percent 10
-
-# the margin is room for the parent's own hold at the ports and is kept off the scan chain
-# inputs, which the parent never reaches and which the constraints' 10 ps hold uncertainty
-# covers. With it, the chains took over 5,400 of run f3's 7,196 hold buffers
-set scan_hold_margin 0
-
-# scan inputs whose hold slack is under the margin, worst first
-proc scan_hold_misses {chain_inputs} {
-  global scan_hold_margin
-  set misses {}
-  foreach pin $chain_inputs {
-    set slack [get_property $pin slack_min]
-    if {[string is double -strict $slack] && $slack < $scan_hold_margin} {
-      lappend misses [list $slack $pin]
-    }
-  }
-  return [lmap miss [lsort -real -index 0 $misses] {lindex $miss 1}]
-}
-
-# a hold pass that cannot mend one of its endpoints ends with RSZ-0066 and keeps none of its
-# buffers: attempt 2's scan-input pass at global route inserted about 350 buffers, stopped at
-# u_tracker/g_row[4].slot_r[3]/SI and left all 536 misses to the post-route ECO. So the scan
-# inputs that one pass leaves are repaired again in groups, worst first, each with the others
-# set aside, first of 50 and then of 10, and a group that fails loses only its own buffers
-set scan_hold_groups {50 10}
-proc repair_hold {} {
-  global hold_cells hold_margin scan_hold_margin hold_buffer_percent scan_hold_groups
-  unset_dont_use [get_lib_cells $hold_cells]
-  set chain_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI"]
-  set_false_path -hold -to $chain_inputs
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-  unset_path_exceptions -hold -to $chain_inputs
-  repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-  set misses [scan_hold_misses $chain_inputs]
-  puts "repair_hold: [llength $misses] scan inputs under the margin after one pass"
-  foreach size $scan_hold_groups {
-    for {set first 0} {$first < [llength $misses]} {incr first $size} {
-      set group [lrange $misses $first [expr {$first + $size - 1}]]
-      set names {}
-      foreach pin $group {
-        dict set names [get_full_name $pin] 1
-      }
-      set others {}
-      foreach pin $chain_inputs {
-        if {![dict exists $names [get_full_name $pin]]} {
-          lappend others $pin
-        }
-      }
-      set_false_path -hold -to $others
-      repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-      unset_path_exceptions -hold -to $others
-    }
-    set misses [scan_hold_misses $chain_inputs]
-    puts "repair_hold: [llength $misses] scan inputs under the margin after groups of $size"
-  }
-}
 
 # constraints once the tree is built, with the scan controls' hold left out: both sign-off
 # modes hold them constant, and their free input delay counts from the clock source, which
@@ -100,38 +36,7 @@ proc read_backend_constraints {} {
   read_constraints
   set_false_path -hold -from [get_ports {scan_mode scan_enable}]
   set_wire_rc -clock -layer M5
-  scale_wire_estimate
   set_propagated_clock [all_clocks]
-}
-
-# the platform's wire values came from other designs. On the 438 nets of the 60 worst paths of
-# run f3, the extracted wires had 1.24 times the estimated capacitance and 1.39 times the wire
-# delay at global route. Scaled by 1.24 and 1.12 (attempt 2), the same comparison on attempt
-# 2's routed database still found 1.06 times the capacitance and 1.28 times the wire delay, so
-# every signal layer's capacitance is scaled by 1.30 (1.24 x 1.06) and its resistance by 1.35
-# (1.39 x 1.28 / 1.30, rounded down). The clock nets keep the platform's values, which their
-# extraction met: scaled, a leaf buffer's input read 235 ps of slew at global route against
-# 112 ps unscaled and under 130 ps extracted
-set estimate_capacitance_scale 1.30
-set estimate_resistance_scale 1.35
-proc scale_wire_estimate {} {
-  global platform_dir estimate_capacitance_scale estimate_resistance_scale
-  set stream [open $platform_dir/setRC.tcl]
-  set text [read $stream]
-  close $stream
-  set scaled 0
-  foreach {-> layer resistance capacitance} [regexp -all -inline -line \
-      {^set_layer_rc -layer (M[2-9]) -resistance (\S+) -capacitance (\S+)$} $text] {
-    set_layer_rc -layer $layer -resistance [expr {$resistance * $estimate_resistance_scale}] \
-      -capacitance [expr {$capacitance * $estimate_capacitance_scale}]
-    incr scaled
-  }
-  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text -> resistance capacitance]
-      || $scaled < 6} {
-    error "scale_wire_estimate: the platform's wire values were not found"
-  }
-  set_wire_rc -signal -resistance [expr {$resistance * $estimate_resistance_scale}] \
-    -capacitance [expr {$capacitance * $estimate_capacitance_scale}]
 }
 
 # a stage after the tree: the constraints are read once parasitics exist, so that the port
@@ -297,57 +202,4 @@ proc report_vt_mix {stream name} {
   puts $stream [format "%s: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%% (limit 35%%)" $name $total \
     [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}] \
     [expr {100.0 * [dict get $counts SL] / $total}]]
-}
-
-# every net of the clock trees, from the clock ports through buffers, inverters and gates
-proc clock_nets {} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach port {clk pclk} {
-    lappend nets [$block findNet $port]
-  }
-  set found {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $found [$net getName]]} {
-      continue
-    }
-    dict set found [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|CKINV|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-        continue
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
-# global-route parasitics: the signal nets on the scaled values, the clock nets on the
-# platform's. Both are estimated and merged by net, since read_spef drops every parasitic that
-# its file does not hold
-proc estimate_global_route {} {
-  global stages platform_dir
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -global_routing -spef_file $stages/estimate_platform.spef
-  scale_wire_estimate
-  estimate_parasitics -global_routing -spef_file $stages/estimate_scaled.spef
-  set stream [open $stages/estimate_clock_nets.txt w]
-  puts $stream [join [clock_nets] "\n"]
-  close $stream
-
-  # the estimate writes a file for each corner
-  foreach corner {ss ff} {
-    puts [exec python3 $::env(PROJECT)/scripts/spef_merge.py $stages/estimate_scaled_$corner.spef \
-      $stages/estimate_platform_$corner.spef $stages/estimate_clock_nets.txt $stages/estimate_$corner.spef]
-    read_spef -corner $corner $stages/estimate_$corner.spef
-    file delete $stages/estimate_scaled_$corner.spef $stages/estimate_platform_$corner.spef \
-      $stages/estimate_$corner.spef
-  }
 }

@@ -48,7 +48,7 @@ if {$mode eq "extracted"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -congestion_iterations 50
-  estimate_global_route
+  estimate_parasitics -global_routing
 
   set stream [open $extracted_report]
   set paths {}

@@ -150,9 +150,8 @@ dict for {group iterms} $far {
 puts "cts: $moved registers moved to a nearer leaf, $index leaf buffers added for the rest"
 
 # each SRAM is clocked from the register tree through buffers of its own, one beside its pins
-# and one for every further 50 um, fed from sram_clock_lead levels above the point where the
-# macro would arrive with the registers. The early clock meets the 50 ps hold of the SRAM
-# inputs without delay cells and gives the read path, 218 ps from the clock, the same lead
+# and one for every further 50 um to the nearest ungated leaf, fed from as many levels above
+# the leaf so that the macro arrives with the registers
 set leaves [dict get [register_leaves] $clock_port]
 set macros {}
 foreach iterm $sram_clock_pins {
@@ -169,9 +168,9 @@ dict for {inst pins} $macros {
       set best_distance $length
     }
   }
-  set levels [expr {max(1, int(ceil($best_distance / $sram_clock_reach))) + $sram_clock_lead}]
+  set buffer_count [expr {max(1, int(ceil($best_distance / $sram_clock_reach)))}]
   set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  for {set level 1} {$level < $levels} {incr level} {
+  for {set level 1} {$level < $buffer_count} {incr level} {
     set driver [$feed getFirstOutput]
     if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
       break
@@ -179,7 +178,6 @@ dict for {inst pins} $macros {
     set feed [[[$driver getInst] findITerm A] getNet]
   }
   lassign [[$feed getFirstOutput] getAvgXY] -> feed_x feed_y
-  set buffer_count [expr {max(1, int(ceil([distance [$feed getFirstOutput] $pin] / $sram_clock_reach)))}]
 
   # the first buffer goes just outside the macro's pin edge, past its halo
   lassign [$pin getAvgXY] -> x y
@@ -251,7 +249,8 @@ estimate_parasitics -placement
 report_stage cts_tree
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_repair_percent -verbose
-repair_hold
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement
 check_placement -verbose
 global_connect

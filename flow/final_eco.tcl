@@ -2,14 +2,11 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] final_eco_procs.tcl]
 
-# The margins are small because every untouched net keeps its extracted wire. The nets of the
-# changed cells and of the cells beside them are routed again (flow/final_eco_route.tcl), and
-# hold keeps 3 ps for that: attempt 2's trial of this ECO ended at 0.0 ps of hold at FF
+# The margins are small because every untouched net keeps its extracted wire.
 set final_setup_margin 10
 set final_slew_target 290.0
 set final_sizing_rounds 3
-set final_hold_margin 3
-set final_slew_buffer BUFx6f_ASAP7_75t_SL
+set final_hold_margin 0
 
 read_extracted
 set block [ord::get_db_block]
@@ -27,10 +24,10 @@ for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
   report_stage ${eco_out}_eco_sizing_$round
 }
 
-# slew by driver sizing: repair_design stops on a routed block with RSZ-0074, as it cannot
-# build trees from the incremental global route, and its long-wire buffers (wire*) were
-# legalized far from their loads. A driver takes the SL cell of its family whose drive covers
-# the slew ratio, and the extracted wires are read again.
+# slew by driver sizing: repair_design stops on this database with RSZ-0074, as it cannot
+# build trees from the incremental global route of a routed block, and its long-wire buffers
+# of the first ECO (wire*) were legalized far from their loads. A driver takes the SL cell of
+# its family whose drive covers the slew ratio, and the extracted wires are read again.
 proc size_slew_drivers {report target_ps} {
   set misses [slew_misses $report]
   set resized {}
@@ -83,100 +80,17 @@ for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
   }
 }
 
-# a slew that driver sizing left, at the largest cell of the driver's family or on a register
-# output, takes a buffer halfway between the driver and its loads, which halves the wire that
-# each drives
-set drivers {}
-foreach miss [slew_misses $stages/reports/${eco_out}_eco_slew_left.txt] {
-  set pin [miss_pin [lindex $miss 0]]
-  if {$pin eq ""} {
-    continue
-  }
-  set net_drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $net_drivers] == 1 && ![dict exists $drivers [get_full_name $net_drivers]]} {
-    dict set drivers [get_full_name $net_drivers] [list $net_drivers [lindex $miss 0] [lindex $miss 2]]
-  }
-}
-
-# the buffer takes every load, and the driver keeps a short net to it
-set slew_buffers 0
-dict for {name entry} $drivers {
-  lassign $entry driver_pin miss slew
-  set driver [[sta::sta_to_db_inst [get_cells -of_objects $driver_pin]] findITerm [get_property $driver_pin lib_pin_name]]
-  set net [$driver getNet]
-  lassign [$driver getAvgXY] -> driver_x driver_y
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] -> x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2}]
-  set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2}]
-  insert_buffer -buffer_cell $final_slew_buffer -net [get_nets [$net getName]] \
-    -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] \
-    -buffer_name slew_buffer_$slew_buffers -net_name slew_net_$slew_buffers
-  puts "$eco_out eco: buffer slew_buffer_$slew_buffers after $name for $slew ps at $miss"
-  incr slew_buffers
-}
-puts "$eco_out eco: $slew_buffers slew buffers inserted"
-
 # setup once more around the larger drivers, and hold only where a path now misses
 repair_timing -setup -setup_margin $final_setup_margin -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 read_extracted_wires
-set hold_floor [expr {$final_hold_margin * 1e-12}]
-if {[sta::worst_slack_scene [sta::find_scene ff] min] < $hold_floor
-    || [sta::worst_slack_scene [sta::find_scene ss] min] < $hold_floor} {
+if {[sta::worst_slack_scene [sta::find_scene ff] min] < 0 || [sta::worst_slack_scene [sta::find_scene ss] min] < 0} {
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 1 -verbose
 }
-
-# a hold pass that cannot mend one endpoint keeps none of its buffers (RSZ-0066, as at
-# attempt 2's global route), so endpoints that still miss are repaired again in groups, worst
-# first, each with every other endpoint set aside: groups of 50, then of 10 for what is left
-proc hold_misses {pins} {
-  set misses {}
-  foreach pin $pins {
-    set slack [get_property $pin slack_min]
-    if {[string is double -strict $slack] && $slack < 0} {
-      lappend misses [list $slack $pin]
-    }
-  }
-  return [lmap miss [lsort -real -index 0 $misses] {lindex $miss 1}]
-}
-if {[sta::worst_slack_scene [sta::find_scene ff] min] < 0 || [sta::worst_slack_scene [sta::find_scene ss] min] < 0} {
-  set endpoints [concat [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] \
-    [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "direction == input"]]
-  set misses [hold_misses $endpoints]
-  puts "$eco_out eco: [llength $misses] endpoints still miss hold, repaired in groups"
-  foreach size {50 10} {
-    for {set first 0} {$first < [llength $misses]} {incr first $size} {
-      set names {}
-      foreach pin [lrange $misses $first [expr {$first + $size - 1}]] {
-        dict set names [get_full_name $pin] 1
-      }
-      set others {}
-      foreach pin $endpoints {
-        if {![dict exists $names [get_full_name $pin]]} {
-          lappend others $pin
-        }
-      }
-      set_false_path -hold -to $others
-      repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 1 -verbose
-      unset_path_exceptions -hold -to $others
-    }
-    read_extracted_wires
-    set misses [hold_misses $endpoints]
-    puts "$eco_out eco: [llength $misses] endpoints miss hold after groups of $size"
-  }
-}
 report_stage ${eco_out}_eco_repaired
 
-# a long wire that a buffer drives from its input's end keeps its slew at
+# a long wire that a buffer of the first ECO drives from its input's end keeps its slew at
 # the far loads however large the buffer, so the buffer moves halfway to its loads; its two
 # nets are routed again and are timed only once extracted
 set moved {}
@@ -184,7 +98,7 @@ foreach miss [slew_misses $stages/reports/${eco_out}_eco_slew_estimated.txt] {
   set name [lindex $miss 0]
   set pin [miss_pin $name]
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
     if {[dict exists $moved [$inst getName]] || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
       continue
     }

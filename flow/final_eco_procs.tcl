@@ -1,6 +1,6 @@
-# the post-route ECO (flow/final_eco.tcl): ECO_IN names the routed database and its
-# parasitics, ECO_OUT the result, whose database before routing (ECO_OUT_placed) and lists of
-# changed nets (ECO_OUT_nets.txt) and cells (ECO_OUT_cells.txt) flow/final_eco_route.tcl takes on
+# rounds of the last sizing ECO (flow/final_eco.tcl, flow/final_slew_eco.tcl): ECO_IN names
+# the routed database and its parasitics, ECO_OUT the round, whose database before routing
+# (ECO_OUT_placed) and list of changed nets (ECO_OUT_nets.txt) flow/final_eco_route.tcl takes on
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 
@@ -109,14 +109,14 @@ proc legalize_changed {before moved} {
 proc finish_round {before} {
   global stages eco_out
   set touched {}
-  set changed {}
+  set changed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]
         && [dict get $before $name] eq [list [footprint $inst] [$inst getLocation] [$inst getOrient]]} {
       continue
     }
-    lappend changed $name
+    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -124,7 +124,7 @@ proc finish_round {before} {
       }
     }
   }
-  puts "$eco_out eco: [llength $changed] cells new, resized to another footprint or moved, [dict size $touched] nets routed again"
+  puts "$eco_out eco: $changed cells new, resized to another footprint or moved, [dict size $touched] nets routed again"
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -134,11 +134,6 @@ proc finish_round {before} {
 
   set stream [open $stages/${eco_out}_nets.txt w]
   foreach name [lsort [dict keys $touched]] {
-    puts $stream $name
-  }
-  close $stream
-  set stream [open $stages/${eco_out}_cells.txt w]
-  foreach name [lsort $changed] {
     puts $stream $name
   }
   close $stream

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-# detailed route of the post-route ECO (flow/final_eco_procs.tcl, ECO_OUT names its result) on
-# the database that it saved; writes the result's database, DEF and netlist
+# detailed route of a round of the last sizing ECO (flow/final_eco_procs.tcl, ECO_OUT names the
+# round) on the database that it saved; writes the round's database, DEF and netlist
 set eco_out $::env(ECO_OUT)
 read_db $stages/${eco_out}_placed.odb
 set block [ord::get_db_block]
@@ -21,30 +21,9 @@ foreach name [split [string trim [read $stream]] "\n"] {
 }
 close $stream
 
-set changed {}
-set stream [open $stages/${eco_out}_cells.txt]
-foreach name [split [string trim [read $stream]] "\n"] {
-  if {$name eq ""} {
-    continue
-  }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "$eco_out route: cell $name not in the database"
-  }
-  lappend changed $inst
-}
-close $stream
-
 # The detailed router routes again every net that has a guide, and with all 830,022 guides
-# an ECO rerouted the whole block in run f3. Only the changed nets and the small nets of cells
-# within reach of a changed cell keep their guides here; every other net keeps its extracted
-# wire. The reach counted once from every pin of every changed net, which kept 20,702 nets'
-# guides for 440 changed nets in the trial on attempt 2's database (26 minutes, 36.3 GB, and
-# a register pin's access lost, DRT-1231); an unchanged pin keeps its place and its wires, so
-# the reach now counts from the changed cells alone, 0.2 um (the cells that abut a changed
-# cell in its row and the rows beside it), and a neighbour's net of more than
-# neighbour_pin_limit pins keeps its wire. On that trial's ECO (213 changed cells, 453 nets)
-# this keeps 2,334 nets' guides at 0.2 um, 4,440 at 0.5 um and 8,406 at 1 um.
+# the first ECO rerouted the whole block. Only the changed nets and the nets of cells within
+# reach of their pins keep their guides here; every other net keeps its extracted wire.
 #
 # Such a kept wire is checked under its net's rule. The tree's trunk nets and the far-register
 # leaf nets that insert_buffer made from them carry the tree's non-default rule (double
@@ -53,17 +32,18 @@ close $stream
 # after the first iteration lay on them, whether their guides were kept or cleared. A net
 # that is not routed again therefore drops its non-default rule here; the deck that signs off
 # the layout knows no such rule.
-set reach [expr {int(0.2 * [$block getDbUnitsPerMicron])}]
-set neighbour_pin_limit 64
+set reach [expr {1 * [$block getDbUnitsPerMicron]}]
 set bucket [expr {10 * [$block getDbUnitsPerMicron]}]
 set windows {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set window [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  for {set column [expr {[lindex $window 0] / $bucket - 1}]} {$column <= [lindex $window 2] / $bucket} {incr column} {
-    for {set row [expr {[lindex $window 1] / $bucket - 1}]} {$row <= [lindex $window 3] / $bucket} {incr row} {
-      dict lappend windows "$column $row" $window
+foreach net [dict values $touched] {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set window [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                  [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    for {set column [expr {[lindex $window 0] / $bucket - 1}]} {$column <= [lindex $window 2] / $bucket} {incr column} {
+      for {set row [expr {[lindex $window 1] / $bucket - 1}]} {$row <= [lindex $window 3] / $bucket} {incr row} {
+        dict lappend windows "$column $row" $window
+      }
     }
   }
 }
@@ -82,8 +62,7 @@ foreach inst [$block getInsts] {
     if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
-            && [llength [$net getITerms]] <= $neighbour_pin_limit} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
           dict set neighbours [$net getName] $net
         }
       }
@@ -92,7 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# guides and rules of the nets not routed again, put back after routing: a later
+# guides and rules of the nets not routed again, put back after routing: the next round's
 # incremental global route needs every net's guides (with only a few thousand nets' guides,
 # estimate_parasitics -global_routing stops with EST-0005), and the database keeps the tree's
 # rules
@@ -121,20 +100,7 @@ foreach net [$block getNets] {
 }
 puts "$eco_out route: [dict size $neighbours] nets keep their guides, guides cleared on $cleared routed nets, $rules_dropped of them drop their non-default rule"
 
-# a neighbour's net routed again over its old wire lost a register pin's access in the trial
-# on attempt 2's database (DRT-1231 on u_axi_egress/g_w_slice[1].out_r[43]/D, a pin that the
-# ECO had not touched), so the neighbours' wires go too and each net with a guide is routed
-# from its guides alone
-set unwired 0
-dict for {name net} $neighbours {
-  if {![dict exists $touched $name] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unwired
-  }
-}
-puts "$eco_out route: $unwired neighbour nets lose their wires"
-
-# an ECO that changed nothing keeps its wires as they are
+# a round that changed nothing keeps its wires as they are
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $stages/reports/${eco_out}_route_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter $detail_route_iterations -verbose 1

@@ -9,26 +9,25 @@ foreach {layer adjustment} $route_adjustments {
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $stages/reports/congestion.rpt -verbose
-estimate_global_route
+estimate_parasitics -global_routing
 report_stage global_route_initial
 
-# repair with global-route parasitics; moved cells are routed again incrementally. The slew
-# margin is 15%: with 10%, attempt 2's extracted layout had 48 pins over the limit, 22 of them
-# beyond what sizing could mend after routing
-repair_design -slew_margin 15 -cap_margin 10
+# repair with global-route parasitics; moved cells are routed again incrementally
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair_design.rpt
-estimate_global_route
+estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_repair_percent -verbose
-repair_hold
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_repair_percent -verbose
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair_timing.rpt
 global_connect
 check_placement -verbose
-estimate_global_route
+estimate_parasitics -global_routing
 
 # the ASAP7 technology LEF has no antenna rules, so this check has nothing to find
 check_antennas -report_file $stages/reports/global_route_antennas.txt

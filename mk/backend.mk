@@ -38,15 +38,31 @@ $(FLOW_OUT)/filled.key: $(FLOW_OUT)/routed.odb FORCE
 $(FLOW_OUT)/filled.odb: $(FLOW_OUT)/filled.key
 	$(call run_stage,fill,$(call OPENROAD_STAGE,fill))
 
-# one ECO on the extracted filled database: sizing and threshold-voltage swaps for setup and
-# slew on the extracted wires, hold only where a path misses, then a reroute of the nets that
-# it changed. It writes the final database, its DEF and netlist
+# ECO on the extracted routed database, rerouting what it changes; a metal-only ECO of
+# threshold-voltage swaps on its extracted parasitics; then two rounds of a last sizing ECO on
+# the extracted wires, each rerouting only the nets that it changes; the second writes the
+# final database, its DEF and netlist
 eco: $(FLOW_OUT)/final.odb
 $(FLOW_OUT)/filled.spef: $(FLOW_OUT)/filled.odb flow/extract.tcl
 	$(call run_stage,extract_filled,$(call EXTRACT,filled))
+$(FLOW_OUT)/eco.key: $(FLOW_OUT)/filled.odb $(FLOW_OUT)/filled.spef FORCE
+	@$(STAGE_KEY) $@ $(FLOW_OUT)/filled.odb $(FLOW_OUT)/filled.spef flow/eco.tcl $(BACKEND_COMMON)
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.key
+	$(call run_stage,eco,$(call ROUTE_STAGE,eco))
+	$(NO_256X256) $@
+$(FLOW_OUT)/eco.spef: $(FLOW_OUT)/eco.odb flow/extract.tcl
+	$(call run_stage,extract_eco,$(call EXTRACT,eco))
+$(FLOW_OUT)/swapped.key: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco.spef FORCE
+	@$(STAGE_KEY) $@ $(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco.spef flow/vt_swap.tcl $(BACKEND_COMMON)
+$(FLOW_OUT)/swapped.odb: $(FLOW_OUT)/swapped.key
+	$(call run_stage,vt_swap,$(call OPENROAD_STAGE,vt_swap))
+$(FLOW_OUT)/swapped.spef: $(FLOW_OUT)/swapped.odb flow/extract.tcl
+	$(call run_stage,extract_swapped,$(call EXTRACT,swapped))
 
-# $(1) is the database that the ECO reads with its parasitics, $(2) the one that it writes,
-# and $(3) its script
+# a round of the last sizing ECO: $(1) is the database that it reads with its parasitics, $(2)
+# the round, whose database it writes, and $(3) its script. The first round sizes for setup
+# and slew on the swapped database's wires; its rerouted nets leave a few slews that only
+# their extracted wires show, which the second round mends by driver sizing alone
 define final_eco_round
 $$(FLOW_OUT)/$(2)_placed.key: $$(FLOW_OUT)/$(1).odb $$(FLOW_OUT)/$(1).spef FORCE
 	@$$(STAGE_KEY) $$@ $$(FLOW_OUT)/$(1).odb $$(FLOW_OUT)/$(1).spef flow/$(3).tcl flow/final_eco_procs.tcl \
@@ -54,13 +70,16 @@ $$(FLOW_OUT)/$(2)_placed.key: $$(FLOW_OUT)/$(1).odb $$(FLOW_OUT)/$(1).spef FORCE
 $$(FLOW_OUT)/$(2)_placed.odb: $$(FLOW_OUT)/$(2)_placed.key
 	$$(call run_stage,$(2)_eco,ECO_IN=$(1) ECO_OUT=$(2) $$(call ROUTE_STAGE,$(3)))
 $$(FLOW_OUT)/$(2).key: $$(FLOW_OUT)/$(2)_placed.odb FORCE
-	@$$(STAGE_KEY) $$@ $$(FLOW_OUT)/$(2)_placed.odb $$(FLOW_OUT)/$(2)_nets.txt $$(FLOW_OUT)/$(2)_cells.txt \
+	@$$(STAGE_KEY) $$@ $$(FLOW_OUT)/$(2)_placed.odb $$(FLOW_OUT)/$(2)_nets.txt \
 	  flow/final_eco_route.tcl $$(BACKEND_COMMON)
 $$(FLOW_OUT)/$(2).odb: $$(FLOW_OUT)/$(2).key
 	$$(call run_stage,$(2)_route,ECO_OUT=$(2) $$(call ROUTE_STAGE,final_eco_route))
 	$$(NO_256X256) $$@
 endef
-$(eval $(call final_eco_round,filled,final,final_eco))
+$(eval $(call final_eco_round,swapped,sized,final_eco))
+$(FLOW_OUT)/sized.spef: $(FLOW_OUT)/sized.odb flow/extract.tcl
+	$(call run_stage,extract_sized,$(call EXTRACT,sized))
+$(eval $(call final_eco_round,sized,final,final_slew_eco))
 
 # timing, clock and electrical reports on the final extracted layout
 final: $(FLOW_OUT)/reports/final.txt

@@ -247,3 +247,121 @@ answer:
   route 1 hour 30 minutes at 33.9 GB), which leaves about 3 hours of the 5 for the ECO, its
   reroute, the sign-off run (about 31 minutes), the hand-off views and their check (about 20
   minutes) and the own scripts.
+
+Attempt 3
+---------
+
+Attempt 3 (commits 2521a0e, e27ba13 and aaa53ca on the flow of 1d5be1d with 860e472's fixes)
+answered the open questions above as follows:
+
+- The wire estimate is scaled by 1.30 on capacitance and 1.35 on resistance (1.24 x 1.06;
+  1.39 x 1.28 / 1.30, rounded down) on every signal layer; the clock nets keep the platform's
+  values.
+- Repair at global route keeps a 15% slew margin (10% before) and 10 ps of setup margin
+  (none before), since the estimate still scatters path by path.
+- Hold repair on the scan inputs: the inputs that one pass leaves are repaired again in
+  groups of 50 and then of 10, worst first, each with the other scan inputs set aside, so
+  that a group that fails loses only its own buffers (``repair_hold`` in
+  ``flow/backend.tcl``). Tried by hand on attempt 2's tree database: a group of 10 mended
+  10 of 1,355 scan inputs under a 5 ps margin in 11 s.
+- Clock-pin slew: attempt 2's extracted filled database, timed again, read 71.6 ps at SS
+  and 61.4 ps at FF at ``u_tracker/g_row[20].credits_r[1]/CLK`` (run f3's: 60.1 and 54.1 ps
+  at its worst pin). That register sat 21.5 um from a leaf buffer that drove nine registers
+  over 53 um. A register now counts as far from 20 um of its leaf (``clock_leaf_reach``, 30 um
+  before).
+- The post-route ECO's reroute counts its reach (0.2 um) from the changed cells, not from
+  every pin of every changed net, leaves the wires of nets over 64 pins, and routes the
+  neighbours' nets from their guides alone (their wires removed), the remedy that the
+  sign-off command's notes give for DRT-1231. Counted on the trial ECO's database (213
+  cells, 453 nets): 2,334 nets are routed again at 0.2 um, 4,440 at 0.5 um, 8,406 at 1 um,
+  against 20,702 with the former count. The ECO's hold margin is 3 ps (0 before), and
+  endpoints that its hold pass leaves are repaired in groups as above.
+
+The ECO script with these changes, run by hand on attempt 2's filled database at 4 threads,
+inserted 4 slew buffers (one per driver) and ended at +10.8 ps setup, +0.7 ps hold at SS and
+0.0 ps at FF before routing; its reroute, started by hand at 6 threads beside attempt 3's
+own run, was stopped at its second iteration when attempt 3's detailed route began, since
+both would not fit in memory. It gave no routed result.
+
+Attempt 3 ran ``make -j 2 signoff`` in an empty clone at 2521a0e with a new build folder;
+the post-route scripts of e27ba13 and aaa53ca were committed before its detailed route ended
+and before any stage that reads them. Its stages up to the placed
+database gave the same figures as attempt 2 and run f3 (placed +61.2 ps)::
+
+    stage times: synth 130 s, floorplan 16, scan 2, pdn 17, global place 328, chains 2,
+                 resized 50, placed 27, tree 477, global route 1,471
+    cts: 444 registers moved to a nearer leaf, 366 leaf buffers added for the rest
+    cts: setup ss WNS 1.5 ps TNS 0.0 ps, hold ss 0.7 ps, hold ff -1.1 ps
+    global_route_initial: setup ss WNS -224.8 ps TNS -26040.2 ps, hold ss -46.1 ps, hold ff -54.9 ps
+    repair_design: 563 slew violations, 898 buffers in 537 nets, 124 cells resized
+    repair_hold: 0 scan inputs under the margin after one pass
+    global_route: setup ss WNS 8.3 ps TNS 0.0 ps, hold ss 1.0 ps, hold ff -1.3 ps
+    global_route: 66375 cells, LVT 40.5%, RVT 43.1%, SLVT 16.4% (limit 35%)
+    global route overflow: 0 on every layer
+
+The scan-input pass at global route found 511 endpoints and mended them all (526 buffers),
+so the grouped passes had nothing left. The clock-pin slew at global route is 58.3 ps at SS
+and 47.9 ps at FF, at a payload-buffer register; the tracker row's far leaf of attempt 2
+(73.8 and 65.1 ps there) is no longer the worst. The shorter reach cost skew: 105.7 ps at SS
+and 84.9 ps at FF over all registers (attempt 2: 89.9 and 64.5 ps); the port registers stay
+within 28.6 ps of the mean at SS (limit 30 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers by load, counted by name
+     - attempt 3, tree stage
+     - attempt 3, global route
+   * - scan chain input (SI)
+     - 2,500
+     - 2,956
+   * - BUFx2 of the repair
+     - 725
+     - 725
+   * - register D input
+     - 8
+     - 35
+   * - another hold buffer
+     - 1
+     - 71
+   * - SRAM pin
+     - 0
+     - 0
+   * - all hold buffers, of all instances
+     - 3,234 of 71,735
+     - 3,791 of 73,361
+
+Detailed route converged more slowly than attempt 2's: 52,739, 16,760, 14,908, 1,891, 433,
+171, 96 and 67 violations after its first eight iterations, and 2 hours 30 minutes after it
+began (3 hours 16 minutes into the run) it was still in its ninth, one thread busy on a few
+tiles, at a peak of 34.4 GB. Attempt 2's stages after detailed routing took over 1 hour 30
+minutes at the least (the ECO 10 minutes before its fault, the sign-off run about 31, the
+hand-off views and their check about 20, the trial reroute 26 minutes before it stopped),
+which leaves under 15 minutes of the 5 hours for the rest of its detailed route: a miss on
+time, as projected when this was written, whatever its verdict.
+
+Outcome
+-------
+
+Three attempts, each on a cause measured in the one before, have missed: attempt 1 (stopped at its
+tree stage: on scaled clock wires, trial x1's global route read 235 ps of slew at a leaf
+buffer's input and -72.4 ps of hold), attempt 2
+(its post-route ECO stopped on a fault, after 2 hours 13 minutes, with 48 slew pins and
+-43.3 ps extracted) and attempt 3 (its detailed route alone ran past 2 hours 30 minutes, which leaves it short of
+the 5 hours).
+``make signoff`` therefore keeps the b0bc50c flow, whose rebuild from an empty build folder
+takes about 7 hours 15 minutes with a peak of 41.2 GB in its first ECO's reroute, and whose
+result sits at its limits (setup +2.9 ps at SS, slew 319.8 ps against 320 ps, hold +3.5 ps at
+FF). Those limits are listed in ``signoff/pending`` under project keys and in the README.
+The flows of the three attempts stay in the history (f92597a, 1d5be1d and 860e472, 2521a0e
+to aaa53ca).
+
+What the attempts leave measured for a later flow: the scaled estimate put the
+global-route WNS 34 ps above the extracted one (attempt 2, C 1.24 and R 1.12: -8.9 against
+-43.3 ps; run f3 on the platform's values: +1.3 against -168.1 ps), the scan inputs need no hold margin and cut the hold buffers from 6,659 to about
+3,800, grouped hold passes mend endpoints group by group (tried by hand, not yet on an endpoint that
+stops a whole pass), the post-route ECO's
+sizing meets setup with 10 ps of margin on extracted wires (attempt 2 trial, +10.1 and
++10.8 ps), and the reroute of an ECO counts about 2,300 nets rather than 20,700 (counted, not routed). Detailed
+routing, 1 hour 30 minutes to over 2 hours 30 minutes at 14 threads and 34 GB, is the stage
+that decides whether any of this fits in 5 hours.

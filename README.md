@@ -28,18 +28,21 @@ stages up to the threshold-voltage swap it kept, as their inputs had not changed
 ECO rounds, the GDS, the extraction and the whole sign-off run again. The whole flow was not
 rebuilt from an empty checkout at this commit.
 
-Work since then (runs/closure.rst) looked for the causes of that chain of repairs and tried a
-shorter flow. The global-route estimate was 1.24 times light on wire capacitance and 1.39 on
-wire delay in the tracker, and most hold buffers served the scan chain inputs, not the SRAM
-pins. A flow with a scaled estimate, early SRAM clocks, no hold margin on the scan inputs and
-one post-route ECO (attempt 2, commit 1d5be1d) was run with `make signoff` from an empty build
-folder: it reached the extracted routed database in 2 hours 3 minutes at -43.3 ps setup and 48
-slew pins (the b0bc50c flow: -168.1 ps and 270 pins there), and stopped on a fault of its
-post-route ECO. No new flow has yet passed from an empty build folder, so `make signoff` runs
-the b0bc50c flow, whose rebuild from an empty build folder takes about 7 hours 15 minutes. The
-hand-off views now stand alone and have their own check (`make handoff-check`), which passes
-42 items on the signed-off database (runs/handoff.rst); `make signoff` runs both after the
-sign-off command, and no `make signoff` has yet run with them.
+Work since then (runs/closure.rst) looked for the causes of that chain of repairs and tried
+three shorter flows, each from an empty build folder with `make signoff`, each on a cause
+measured in the one before. The global-route estimate was 1.24 times light on wire capacitance
+and 1.39 on wire delay in the tracker, and most hold buffers served the scan chain inputs, not
+the SRAM pins. Attempt 1 (f92597a) was stopped at its tree stage; attempt 2 (1d5be1d) reached
+the extracted routed database in 2 hours 3 minutes at -43.3 ps and 48 slew pins (the b0bc50c
+flow: -168.1 ps and 270 pins there) and stopped on a fault of its post-route ECO; attempt 3
+(2521a0e to aaa53ca) met +8.3 ps at global route with no overflow, but its detailed route was
+still converging after 2 hours 30 minutes, so it could not end within 5 hours. `make signoff`
+therefore keeps the b0bc50c flow, whose rebuild from an empty build folder takes about 7 hours
+15 minutes; that time, the 41.2 GB peak of its first ECO's reroute and its thin margins stand
+in `signoff/pending` under project keys. The hand-off views stand alone and have their own
+check (`make handoff-check`), which passes 42 items on the signed-off database
+(runs/handoff.rst); `make signoff` runs both after the sign-off command, and no `make signoff`
+has yet run with them.
 
 ## Targets and results
 
@@ -82,8 +85,9 @@ in the same `make signoff`: the floorplan and scan check (15 core chains of 874 
 flip-flops, one APB chain of 86), utilization and SLVT share (`make final-checks`), the scan
 shift simulation through all 16 chains of the final netlist (`make scan-shift`) and the
 four-state Icarus run (`make xcheck`), all passing. Coverage is 100% of lines and 99.7% of
-branches, and 29 of 30 and 19 of 20 drawn mutants are caught. Nothing stands in
-`signoff/pending`.
+branches, and 29 of 30 and 19 of 20 drawn mutants are caught. `signoff/pending` holds
+three rows under project keys, none of them a sign-off check: the rebuild time, the reroute's
+peak memory and the margins, each with its figure.
 
 Open, and weaknesses of the closed design:
 - the margins are thin: setup +2.9 ps at SS, hold +3.5 ps at FF, and a slew of 319.8 ps at
@@ -109,11 +113,14 @@ Open, and weaknesses of the closed design:
 - hold repair inserts about 7,200 buffers after the tree, over 5,400 of them at scan chain
   inputs, where the flow's 10 ps hold margin doubles the misses; no hold buffer drives an SRAM
   pin directly. Attempt 2's flow halves the count (3,820);
-- a `make signoff` from an empty build folder within 5 hours has not been reached. Attempt 2
-  stopped in its post-route ECO (a name lookup that fails on escaped brackets, since fixed),
-  whose sizing also left 22 slew pins that only buffers can mend; the fixed ECO, with such
-  buffers, has run once by hand on attempt 2's database, and its reroute stopped on a pin
-  that had lost its access point (DRT-1231; runs/closure.rst);
+- a `make signoff` from an empty build folder within 5 hours, with the detailed router under
+  40 GB, has not been reached: the b0bc50c flow takes about 7 hours 15 minutes and peaks at
+  41.2 GB in its first ECO's reroute. Of three shorter flows, attempt 2 stopped in its
+  post-route ECO (a name lookup that fails on escaped brackets, since fixed), whose sizing
+  also left 22 slew pins that only buffers can mend, and a by-hand reroute of the fixed ECO
+  stopped on a pin that had lost its access point (DRT-1231). Attempt 3 rerouted only the
+  cells beside the changed ones and reached global route at +8.3 ps, but its detailed route
+  took over 2 hours 30 minutes against attempt 2's 1 hour 30 minutes (runs/closure.rst);
 - the extraction rules (`*.spef` in `mk/backend.mk`) follow file dates, not contents. In a
   fresh checkout `flow/extract.tcl` is newer than an existing build folder's parasitics, so
   `make` extracts again, and the new file differs in its date line, which changes the key of
