@@ -12,6 +12,16 @@ EXTRACT = EXTRACT_STAGE=$(1) $(call OPENROAD_STAGE,extract)
 
 .PHONY: cts route fill eco final gds layout-image signoff-run signoff-backend
 
+# extraction of a routed database, keyed on its contents and the extraction script like every
+# stage: in a fresh checkout of a kept build folder the script is newer than the parasitics,
+# and a rule on file dates extracted again, whose new date line changed the next stage's key
+define extract_rule
+$$(FLOW_OUT)/$(1)_spef.key: $$(FLOW_OUT)/$(1).odb FORCE
+	@$$(STAGE_KEY) $$@ $$(FLOW_OUT)/$(1).odb flow/extract.tcl
+$$(FLOW_OUT)/$(1).spef: $$(FLOW_OUT)/$(1)_spef.key
+	$$(call run_stage,extract_$(1),$$(call EXTRACT,$(1)))
+endef
+
 # clock tree, then setup and hold repair on the propagated clocks
 cts: $(FLOW_OUT)/cts.odb
 $(FLOW_OUT)/cts.key: $(FLOW_OUT)/placed.odb FORCE
@@ -43,21 +53,18 @@ $(FLOW_OUT)/filled.odb: $(FLOW_OUT)/filled.key
 # the extracted wires, each rerouting only the nets that it changes; the second writes the
 # final database, its DEF and netlist
 eco: $(FLOW_OUT)/final.odb
-$(FLOW_OUT)/filled.spef: $(FLOW_OUT)/filled.odb flow/extract.tcl
-	$(call run_stage,extract_filled,$(call EXTRACT,filled))
+$(eval $(call extract_rule,filled))
 $(FLOW_OUT)/eco.key: $(FLOW_OUT)/filled.odb $(FLOW_OUT)/filled.spef FORCE
 	@$(STAGE_KEY) $@ $(FLOW_OUT)/filled.odb $(FLOW_OUT)/filled.spef flow/eco.tcl $(BACKEND_COMMON)
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.key
 	$(call run_stage,eco,$(call ROUTE_STAGE,eco))
 	$(NO_256X256) $@
-$(FLOW_OUT)/eco.spef: $(FLOW_OUT)/eco.odb flow/extract.tcl
-	$(call run_stage,extract_eco,$(call EXTRACT,eco))
+$(eval $(call extract_rule,eco))
 $(FLOW_OUT)/swapped.key: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco.spef FORCE
 	@$(STAGE_KEY) $@ $(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco.spef flow/vt_swap.tcl $(BACKEND_COMMON)
 $(FLOW_OUT)/swapped.odb: $(FLOW_OUT)/swapped.key
 	$(call run_stage,vt_swap,$(call OPENROAD_STAGE,vt_swap))
-$(FLOW_OUT)/swapped.spef: $(FLOW_OUT)/swapped.odb flow/extract.tcl
-	$(call run_stage,extract_swapped,$(call EXTRACT,swapped))
+$(eval $(call extract_rule,swapped))
 
 # a round of the last sizing ECO: $(1) is the database that it reads with its parasitics, $(2)
 # the round, whose database it writes, and $(3) its script. The first round sizes for setup
@@ -77,14 +84,12 @@ $$(FLOW_OUT)/$(2).odb: $$(FLOW_OUT)/$(2).key
 	$$(NO_256X256) $$@
 endef
 $(eval $(call final_eco_round,swapped,sized,final_eco))
-$(FLOW_OUT)/sized.spef: $(FLOW_OUT)/sized.odb flow/extract.tcl
-	$(call run_stage,extract_sized,$(call EXTRACT,sized))
+$(eval $(call extract_rule,sized))
 $(eval $(call final_eco_round,sized,final,final_slew_eco))
 
 # timing, clock and electrical reports on the final extracted layout
 final: $(FLOW_OUT)/reports/final.txt
-$(FLOW_OUT)/final.spef: $(FLOW_OUT)/final.odb flow/extract.tcl
-	$(call run_stage,extract_final,$(call EXTRACT,final))
+$(eval $(call extract_rule,final))
 $(FLOW_OUT)/reports/final.txt: $(FLOW_OUT)/final.spef flow/final.tcl $(BACKEND_COMMON)
 	$(call run_stage,final,$(call OPENROAD_STAGE,final))
 

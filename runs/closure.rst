@@ -332,13 +332,21 @@ within 28.6 ps of the mean at SS (limit 30 ps).
      - 3,791 of 73,361
 
 Detailed route converged more slowly than attempt 2's: 52,739, 16,760, 14,908, 1,891, 433,
-171, 96 and 67 violations after its first eight iterations, and 2 hours 30 minutes after it
-began (3 hours 16 minutes into the run) it was still in its ninth, one thread busy on a few
-tiles, at a peak of 34.4 GB. Attempt 2's stages after detailed routing took over 1 hour 30
+171, 96, 67 and 66 violations after its first nine iterations, the last two taking about 20
+minutes each with one thread busy on a few tiles, at a peak of 34.4 GB. It was stopped by
+hand in its tenth iteration, 2 hours 38 minutes after it began and 3 hours 20 minutes into
+the run, as not converging. Attempt 2's stages after detailed routing took over 1 hour 30
 minutes at the least (the ECO 10 minutes before its fault, the sign-off run about 31, the
-hand-off views and their check about 20, the trial reroute 26 minutes before it stopped),
-which leaves under 15 minutes of the 5 hours for the rest of its detailed route: a miss on
-time, as projected when this was written, whatever its verdict.
+hand-off views and their check about 20, the trial reroute 26 minutes before it stopped), so
+the run could no longer end within 5 hours: a miss on time.
+
+The iteration-5 report puts 137 of its 171 violations (metal spacing, end-of-line keep-out
+and shorts on M2 to M5) in one window of the tracker's south half, x 90 to 125 um and y 10 to
+35 um. Counted in the global-route databases, that window holds 54 of attempt 3's 366
+far-register leaf buffers (BUFx12) against 9 of attempt 2's 185, and 2,760 cells against
+2,679. The 20 um reach put about 45 more of the largest clock buffers, with their clock
+wires, into the tracker's densest part; that this is the cause of the slow convergence is
+likely but was not tried.
 
 Outcome
 -------
@@ -347,8 +355,8 @@ Three attempts, each on a cause measured in the one before, have missed: attempt
 tree stage: on scaled clock wires, trial x1's global route read 235 ps of slew at a leaf
 buffer's input and -72.4 ps of hold), attempt 2
 (its post-route ECO stopped on a fault, after 2 hours 13 minutes, with 48 slew pins and
--43.3 ps extracted) and attempt 3 (its detailed route alone ran past 2 hours 30 minutes, which leaves it short of
-the 5 hours).
+-43.3 ps extracted) and attempt 3 (its detailed route stopped at 66 violations after 2 hours 38 minutes, short
+of the 5 hours).
 ``make signoff`` therefore keeps the b0bc50c flow, whose rebuild from an empty build folder
 takes about 7 hours 15 minutes with a peak of 41.2 GB in its first ECO's reroute, and whose
 result sits at its limits (setup +2.9 ps at SS, slew 319.8 ps against 320 ps, hold +3.5 ps at
@@ -363,5 +371,6 @@ global-route WNS 34 ps above the extracted one (attempt 2, C 1.24 and R 1.12: -8
 stops a whole pass), the post-route ECO's
 sizing meets setup with 10 ps of margin on extracted wires (attempt 2 trial, +10.1 and
 +10.8 ps), and the reroute of an ECO counts about 2,300 nets rather than 20,700 (counted, not routed). Detailed
-routing, 1 hour 30 minutes to over 2 hours 30 minutes at 14 threads and 34 GB, is the stage
-that decides whether any of this fits in 5 hours.
+routing, 1 hour 30 minutes to over 2 hours 38 minutes at 14 threads and 34 GB, is the stage
+that decides whether any of this fits in 5 hours, and clock buffers added in the tracker
+slowed it.

@@ -35,8 +35,8 @@ and 1.39 on wire delay in the tracker, and most hold buffers served the scan cha
 the SRAM pins. Attempt 1 (f92597a) was stopped at its tree stage; attempt 2 (1d5be1d) reached
 the extracted routed database in 2 hours 3 minutes at -43.3 ps and 48 slew pins (the b0bc50c
 flow: -168.1 ps and 270 pins there) and stopped on a fault of its post-route ECO; attempt 3
-(2521a0e to aaa53ca) met +8.3 ps at global route with no overflow, but its detailed route was
-still converging after 2 hours 30 minutes, so it could not end within 5 hours. `make signoff`
+(2521a0e to aaa53ca) met +8.3 ps at global route with no overflow, but its detailed route
+stood at 66 violations after 2 hours 38 minutes and was stopped, short of the 5 hours. `make signoff`
 therefore keeps the b0bc50c flow, whose rebuild from an empty build folder takes about 7 hours
 15 minutes; that time, the 41.2 GB peak of its first ECO's reroute and its thin margins stand
 in `signoff/pending` under project keys. The hand-off views stand alone and have their own
@@ -118,15 +118,19 @@ Open, and weaknesses of the closed design:
   41.2 GB in its first ECO's reroute. Of three shorter flows, attempt 2 stopped in its
   post-route ECO (a name lookup that fails on escaped brackets, since fixed), whose sizing
   also left 22 slew pins that only buffers can mend, and a by-hand reroute of the fixed ECO
-  stopped on a pin that had lost its access point (DRT-1231). Attempt 3 rerouted only the
-  cells beside the changed ones and reached global route at +8.3 ps, but its detailed route
-  took over 2 hours 30 minutes against attempt 2's 1 hour 30 minutes (runs/closure.rst);
-- the extraction rules (`*.spef` in `mk/backend.mk`) follow file dates, not contents. In a
-  fresh checkout `flow/extract.tcl` is newer than an existing build folder's parasitics, so
-  `make` extracts again, and the new file differs in its date line, which changes the key of
-  the stage after it. A `make handoff` on the signed-off build folder did that for
+  stopped on a pin that had lost its access point (DRT-1231). Attempt 3 reached global route at
+  +8.3 ps with no overflow, but its detailed route stalled at 66 violations and was stopped
+  after 2 hours 38 minutes (attempt 2: 1 hour 30 minutes), likely slowed by 45 more clock
+  buffers in the tracker's densest part (runs/closure.rst);
+- the extraction rules (`*.spef` in `mk/backend.mk`) followed file dates, not contents. In a
+  fresh checkout `flow/extract.tcl` was newer than an existing build folder's parasitics, so
+  `make` extracted again, and the new file differed in its date line, which changed the key
+  of the stage after it. A `make handoff` on the signed-off build folder did that for
   `filled.spef` and was stopped as the first ECO began again; that folder's later stages are
-  intact, but `make` would now rebuild them. A build from an empty folder is not affected;
+  intact, but `make` would rebuild them from the first ECO. Extraction is now keyed on the
+  database's and the script's contents (`extract_rule`); on a stand-in build folder, a newer
+  script no longer extracts again and a changed database does. A folder built before this
+  change extracts once more when its key is first written;
 - two drawn mutants survive: the first stage of the clk-side presetn synchronizer in
   apb_regs stuck at 1, and the loss of `alloc_valid`'s reset in the header decoder. Neither
   changes a port under legal stimulus, as read from the RTL and seen in simulation: presetn

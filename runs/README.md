@@ -52,4 +52,4 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | attempt 3 trial | 50ce51c, post-route ECO of 2521a0e, by hand on attempt 2's filled database | post-route ECO before routing, estimated (4 slew buffers); its reroute stopped by hand in its second iteration, as attempt 3's detailed route needed the memory | +10.8 | 0 | 0.0 (FF) | | | 10,470 | [closure.rst](closure.rst) |
 | attempt 3 | 50ce51c, flow 2521a0e (post-route scripts of aaa53ca) | `make signoff` from an empty build folder: clock tree and repair | +1.5 | 0 | -1.1 (FF) | | | 10,301 | [closure.rst](closure.rst) |
 | attempt 3 | 50ce51c, flow 2521a0e | global route and repair | +8.3 | 0 | -1.3 (FF) | 0 | | 10,610 | [closure.rst](closure.rst) |
-| attempt 3 | 50ce51c, flow 2521a0e | detailed route: 67 violations after eight iterations, still running 2 h 30 min after it began; misses the 5 h | | | | | 67 | | [closure.rst](closure.rst) |
+| attempt 3 | 50ce51c, flow 2521a0e | detailed route: 66 violations after nine iterations, stopped by hand 2 h 38 min after it began as not converging; misses the 5 h | | | | | 66 | | [closure.rst](closure.rst) |
