@@ -35,14 +35,15 @@ and 1.39 on wire delay in the tracker, and most hold buffers served the scan cha
 the SRAM pins. Attempt 1 (f92597a) was stopped at its tree stage; attempt 2 (1d5be1d) reached
 the extracted routed database in 2 hours 3 minutes at -43.3 ps and 48 slew pins (the b0bc50c
 flow: -168.1 ps and 270 pins there) and stopped on a fault of its post-route ECO; attempt 3
-(2521a0e to aaa53ca) met +8.3 ps at global route with no overflow, but its detailed route
-stood at 66 violations after 2 hours 38 minutes and was stopped, short of the 5 hours. `make signoff`
+(2521a0e to aaa53ca) met +8.3 ps at global route with no overflow, but its detailed route stood
+at 66 violations after 2 hours 38 minutes and was stopped, short of the 5 hours. `make signoff`
 therefore keeps the b0bc50c flow, whose rebuild from an empty build folder takes about 7 hours
 15 minutes; that time, the 41.2 GB peak of its first ECO's reroute and its thin margins stand
 in `signoff/pending` under project keys. The hand-off views stand alone and have their own
 check (`make handoff-check`), which passes 42 items on the signed-off database
 (runs/handoff.rst); `make signoff` runs both after the sign-off command, and no `make signoff`
-has yet run with them.
+has yet run with them. Release 1.0 has not been made: it needs such a `make signoff` from an
+empty build folder at its commit, about 7 hours 15 minutes on this flow.
 
 ## Targets and results
 
@@ -93,8 +94,9 @@ Open, and weaknesses of the closed design:
 - the margins are thin: setup +2.9 ps at SS, hold +3.5 ps at FF, and a slew of 319.8 ps at
   SS on u_tracker/place9667/A against the 0.32 ns limit. The flow's own timing of the final
   database at SS puts 29 input pins between 300 and 320 ps, 6 of them over 318 ps, because the
-  repair steps size to the limit and the second ECO round acts only on pins over it. Timing of paths that touch the SRAM macros rests on their typical-only views and is an
-  estimate, as sign-off notes;
+  repair steps size to the limit and the second ECO round acts only on pins over it. Timing
+  of paths that touch the SRAM macros rests on their typical-only views and is an estimate,
+  as sign-off notes;
 - the first round's driver sizing scales the drive by the slew ratio on the wires before
   rerouting. For the long wires that the first ECO's buffers drive from their input's end,
   the wire sets most of the slew, so that rule undersized one driver, which the second round
