@@ -348,6 +348,42 @@ far-register leaf buffers (BUFx12) against 9 of attempt 2's 185, and 2,760 cells
 wires, into the tracker's densest part; that this is the cause of the slow convergence is
 likely but was not tried.
 
+Attempt 3 never reached an extracted database, so it has no correlation table of its own
+and no extracted or signed-off figures. Against the b0bc50c flow (run f3) and attempt 2, at
+the stages that it reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run f3 (b0bc50c flow)
+     - attempt 2
+     - attempt 3
+   * - setup WNS at SS after global-route repair (its own estimate)
+     - +1.3 ps
+     - -8.9 ps
+     - +8.3 ps
+   * - hold at global route, SS and FF
+     - +10.0 ps at FF
+     - -12.6 and -9.8 ps
+     - +1.0 and -1.3 ps
+   * - hold buffers at global route, by name
+     - 6,659
+     - 3,820
+     - 3,791
+   * - clock-pin slew at global route, SS
+     - 63.6 ps
+     - 73.8 ps
+     - 58.3 ps
+   * - global route stage
+     - 874 s (rebuild of f4fa652)
+     - 1,035 s
+     - 1,471 s
+   * - detailed route
+     - 6,938 s, 8 iterations, 34.4 GB
+     - 5,382 s, 9 iterations, 33.9 GB
+     - stopped after about 9,500 s, 66 violations, 34.4 GB
+
 Outcome
 -------
 
