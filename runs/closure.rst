@@ -271,22 +271,25 @@ answered the open questions above as follows:
   before).
 - The post-route ECO's reroute counts its reach (0.2 um) from the changed cells, not from
   every pin of every changed net, leaves the wires of nets over 64 pins, and routes the
-  neighbours' nets from their guides alone (their wires removed), the remedy that the
-  sign-off command's notes give for DRT-1231. Counted on the trial ECO's database (213
-  cells, 453 nets): 2,334 nets are routed again at 0.2 um, 4,440 at 0.5 um, 8,406 at 1 um,
-  against 20,702 with the former count. The ECO's hold margin is 3 ps (0 before), and
-  endpoints that its hold pass leaves are repaired in groups as above.
+  neighbours' nets from their guides alone (their wires removed), the remedy for DRT-1231 in
+  the sign-off command's notes on tool traps (``signoff help closing``, 'asap7, at 20,000
+  cells and more'). Counted on the trial ECO's database (213 cells, 453 nets): 2,334 nets are
+  routed again at 0.2 um, 4,440 at 0.5 um, 8,406 at 1 um, against 20,702 with the former
+  count. The ECO's hold margin is 3 ps (0 before), and endpoints that its hold pass leaves are
+  repaired in groups as above.
 
-The ECO script with these changes, run by hand on attempt 2's filled database at 4 threads,
-inserted 4 slew buffers (one per driver) and ended at +10.8 ps setup, +0.7 ps hold at SS and
-0.0 ps at FF before routing; its reroute, started by hand at 6 threads beside attempt 3's
-own run, was stopped at its second iteration when attempt 3's detailed route began, since
-both would not fit in memory. It gave no routed result.
+The ECO script of 2521a0e (before the 3 ps hold margin and the grouped hold pass), run by hand
+on attempt 2's filled database at 4 threads, inserted 4 slew buffers (one per driver) and
+ended at +10.8 ps setup, +0.7 ps hold at SS and 0.0 ps at FF before routing; its reroute with
+the route script of e27ba13 (2,334 nets, 1,875 of them neighbours without their wires),
+started by hand at 6 threads beside attempt 3's own run, was stopped at its second iteration
+when attempt 3's detailed route began, since both would not fit in memory. It gave no routed
+result.
 
-Attempt 3 ran ``make -j 2 signoff`` in an empty clone at 2521a0e with a new build folder;
-the post-route scripts of e27ba13 and aaa53ca were committed before its detailed route ended
-and before any stage that reads them. Its stages up to the placed
-database gave the same figures as attempt 2 and run f3 (placed +61.2 ps)::
+Attempt 3 ran ``make -j 2 signoff`` in an empty clone at 2521a0e with a new build folder; the
+post-route scripts of e27ba13 and aaa53ca were committed before its detailed route ended and
+before any stage that reads them. Its stages up to the placed database gave the same figures
+as attempt 2 and run f3 (placed +61.2 ps)::
 
     stage times: synth 130 s, floorplan 16, scan 2, pdn 17, global place 328, chains 2,
                  resized 50, placed 27, tree 477, global route 1,471
