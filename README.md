@@ -43,7 +43,14 @@ in `signoff/pending` under project keys. The hand-off views stand alone and have
 check (`make handoff-check`), which passes 42 items on the signed-off database
 (runs/handoff.rst); `make signoff` runs both after the sign-off command, and no `make signoff`
 has yet run with them. Release 1.0 has not been made: it needs such a `make signoff` from an
-empty build folder at its commit, about 7 hours 15 minutes on this flow.
+empty build folder at its commit. That build, run r1 (runs/release.rst), began in an empty
+folder at commit 79a3fb4 and went on at 3080ede, whose stage inputs are the same; its stages
+took 5 hours 41 minutes through the final database and GDS, and every database from detailed
+routing to the final one is byte-identical to run f3's, the final one being the database that
+sign-off passed. Its sign-off run, hand-off views, their check and the own scripts, then
+`signoff run --release --record` and CI on the release commit, are still to run. A `signoff
+run --release` at 3080ede on run f3's signed-off build gave SIGNOFF PASS (29 passed), so the
+project's own rows in `signoff/pending` do not hold a release back.
 
 ## Targets and results
 
