@@ -115,15 +115,23 @@ Where the build stands
 ----------------------
 
 The sign-off run of ``make signoff`` (``signoff run ... --record``, 8 threads) began at 09:58 on
-r1's final database. Its lines to 10:00::
+r1's final database and ended::
 
-    PASS  lvs          7 of 7 items passed, 236 s
-    PASS  macros       19 of 19 items passed, 440 s
-    PASS  parasitics   3 of 3 items passed, 482 s
-    PASS  electrical   13 of 13 items passed, 482 s
-    PASS  slack        39 of 39 items passed, 483 s
-    PASS  corners      11 of 11 items passed, 483 s
+    PASS  rtl          6 of 6 items passed, 1526 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS doris_ido: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Still to run for the release: the rest of that sign-off run, ``make handoff``, ``make
-handoff-check`` and the own scripts of ``make signoff``, then ``signoff run --release
---record`` and CI on the release commit.
+Its ``--record`` left ``runs/signoff.csv`` unchanged. The rest of ``make signoff`` passed on
+the same build::
+
+    handoff check: 42 passed, 0 failed
+    check_floorplan: floorplan and scan targets met
+    final checks: pass
+    scan_shift: PASS, 16 chains
+    xcheck: 952 core and 118 APB edges checked, 24 writes, 0 errors
+    make signoff: every step passed
+
+The second part of the build, from detailed routing to this line, took 5 hours 57 minutes of
+wall time (``/usr/bin/time``), with a peak resident set of 42.0 GB; the first part ran 28
+minutes of stages before its stopped detailed route. Still to run for the release: ``signoff
+run --release --record`` on this build and CI on the release commit.

@@ -47,8 +47,9 @@ empty build folder at its commit. That build, run r1 (runs/release.rst), began i
 folder at commit 79a3fb4 and went on at 3080ede, whose stage inputs are the same; its stages
 took 5 hours 41 minutes through the final database and GDS, and every database from detailed
 routing to the final one is byte-identical to run f3's, the final one being the database that
-sign-off passed. Its sign-off run, hand-off views, their check and the own scripts, then
-`signoff run --release --record` and CI on the release commit, are still to run. A `signoff
+sign-off passed. Its `make signoff` then ended with SIGNOFF PASS (28 passed), the hand-off
+check (42 passed) and every own script passing. `signoff run --release --record` on that
+build and CI on the release commit are still to run. A `signoff
 run --release` at 3080ede on run f3's signed-off build gave SIGNOFF PASS (29 passed), so the
 project's own rows in `signoff/pending` do not hold a release back.
 
