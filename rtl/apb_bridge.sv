@@ -91,8 +91,14 @@ module apb_bridge (
         end
     end
 
+    // the fields load only on the edge that flips the request toggle, never in either reset, so an
+    // access cut by presetn in its setup phase leaves them as they were
+    logic launch;
+
+    assign launch = apb_rst_n && core_live_n && start && !pending_q;
+
     always_ff @(posedge pclk) begin
-        if (start && !pending_q) begin
+        if (launch) begin
             request_address <= apb_paddr;
             request_write   <= apb_pwrite;
             request_data    <= apb_pwdata;

@@ -61,12 +61,13 @@ module apb_regs #(
 
     assign handshake_rst_n = rst_n && apb_live_n;
 
-    // request seen, then answered on the next cycle
+    // request seen, then answered on the next cycle; none starts while either reset holds the
+    // handshake, whose synchronized request toggle may still show an access from before the reset
     logic seen_q;
     logic answer_q;
     logic start;
 
-    assign start = (request != seen_q) && !answer_q;
+    assign start = handshake_rst_n && (request != seen_q) && !answer_q;
 
     always_ff @(posedge clk) begin
         if (!handshake_rst_n) begin

@@ -229,6 +229,7 @@ module doris_ido #(
     logic [5:0]   response_id;
     logic [1:0]   response_code;
     logic [63:0]  slot_error;
+    logic [63:0]  slot_error_held;
     logic         error_set;
     logic [5:0]   retire_slot;
     logic [11:0]  retire_sequence;
@@ -282,7 +283,7 @@ module doris_ido #(
         .response_valid      (response_valid),
         .response_id         (response_id),
         .response_code       (response_code),
-        .slot_error          (slot_error),
+        .slot_error_held     (slot_error_held),
         .error_set           (error_set),
         .retire_valid        (retire_valid),
         .retire_credits      (retire_credits),
@@ -512,7 +513,8 @@ module doris_ido #(
         .error_clear_mask   (error_clear_mask),
         .alloc_row          (alloc_row),
         .retire_row         (retire_row),
-        .slot_error         (slot_error)
+        .slot_error         (slot_error),
+        .slot_error_held    (slot_error_held)
     );
 
     // registers behind APB

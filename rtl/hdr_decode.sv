@@ -67,12 +67,15 @@ module hdr_decode (
     assign be_ok     = (length == 10'd1) ? (last_be == 4'd0) : ((first_be != 4'd0) && (last_be != 4'd0));
     assign well_formed = length_ok && page_ok && be_ok;
 
-    // credits and beats, where a length of zero means 1024 dwords
+    // credits and beats, where a length of zero means 1024 dwords; a TLP without data (Fmt 000
+    // or 001) holds no data credit
     logic [10:0] length_dw;
     logic [2:0]  out_beats;
+    logic        no_data;
 
     assign length_dw    = (length == 10'd0) ? 11'd1024 : {1'b0, length};
-    assign data_credits = 9'((length_dw + 11'd3) >> 2);
+    assign no_data      = format[2:1] == 2'b00;
+    assign data_credits = no_data ? 9'd0 : 9'((length_dw + 11'd3) >> 2);
     assign beats        = 3'((length[6:0] + 7'd15) >> 4);
     assign out_beats    = 3'(({3'd0, address[3:0]} + length[6:0] + 7'd15) >> 4);
 

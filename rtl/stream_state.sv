@@ -27,7 +27,8 @@ module stream_state (
     input  logic [31:0]  error_clear_mask,
     output logic [63:0]  alloc_row,
     output logic [63:0]  retire_row,
-    output logic [63:0]  slot_error
+    output logic [63:0]  slot_error,
+    output logic [63:0]  slot_error_held
 );
 
     // allocation row: requester 15:0, PASID 35:16, PASID valid 36, sequence 48:37, entry 54:49
@@ -147,16 +148,31 @@ module stream_state (
         end
     end
 
-    // a row reads as zero until it is written
-    logic [5:0] select_q;
+    // a row reads as zero until it is written; the selected slot's flags are taken at the edge at
+    // which the RAM takes the row, so a write at that edge is either in both or in neither
+    logic alloc_written_read_q;
+    logic retire_written_read_q;
+    logic recorded_read_q;
 
     always_ff @(posedge clk) begin
         if (row_read) begin
-            select_q <= slot_select;
+            alloc_written_read_q  <= alloc_written_q[slot_select];
+            retire_written_read_q <= retire_written_q[slot_select];
+            recorded_read_q       <= recorded_q[slot_select];
         end
     end
 
-    assign alloc_row  = alloc_read & {64{alloc_written_q[select_q]}};
-    assign retire_row = {retire_read[63:15] & {49{recorded_q[select_q]}}, recorded_q[select_q], retire_read[13:0] & {14{retire_written_q[select_q]}}};
+    assign alloc_row  = alloc_read & {64{alloc_written_read_q}};
+    assign retire_row = {retire_read[63:15] & {49{recorded_read_q}}, recorded_read_q, retire_read[13:0] & {14{retire_written_read_q}}};
+
+    // a slot error bit that a clear of this cycle removes counts as clear to a response of the
+    // same cycle, whose error is then the slot's first
+    always_comb begin
+        for (int s = 0; s < 64; s++) begin
+            slot_error_held[s] = slot_error[s]
+                && !(error_clear_low && (s < 32) && error_clear_mask[s % 32])
+                && !(error_clear_high && (s >= 32) && error_clear_mask[s % 32]);
+        end
+    end
 
 endmodule

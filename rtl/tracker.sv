@@ -52,7 +52,7 @@ module tracker #(
     input  logic         response_valid,
     input  logic [5:0]   response_id,
     input  logic [1:0]   response_code,
-    input  logic [63:0]  slot_error,
+    input  logic [63:0]  slot_error_held,
     output logic         error_set,
     output logic         retire_valid,
     output logic [4:0]   retire_credits,
@@ -439,7 +439,7 @@ module tracker #(
             error_response      <= 1'b0;
         end else begin
             retire_valid        <= matched;
-            retire_first_error  <= error_set && !slot_error[response_id];
+            retire_first_error  <= error_set && !slot_error_held[response_id];
             unexpected_response <= response_valid && !matched;
             error_response      <= error_set;
         end
