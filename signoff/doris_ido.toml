@@ -82,7 +82,7 @@ reason = "The acknowledge toggle flips once per access and holds until the next 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.request_address", "u_apb_bridge.request_write", "u_apb_bridge.request_data", "u_apb_bridge.request_strobe"]
-reason = "The request fields are loaded on the pclk edge that flips the request toggle and hold until the acknowledge is back. Every clk register and row SRAM read enable that they reach is enabled by start (u_request_sync's output against seen_q) or by answer_q one cycle later."
+reason = "The request fields are loaded only on the pclk edge that flips the request toggle (launch), never while presetn or the core reset holds the bridge, and hold until the acknowledge is back. Every clk register and row SRAM read enable that they reach is enabled by start (u_request_sync's output against seen_q, outside the handshake reset) or by answer_q one cycle later."
 
 [[crossing]]
 scheme = "qualified"
