@@ -339,8 +339,8 @@ must remove any ECRC before the block.
 The fabric must keep writes of one AXI ID in order at any address, and must return a write
 response only once the write is visible to every later write of any ID. The block releases
 IDO-clear writes and the mixed-PASID writes of one requester on the response of the write that
-they follow, so an early response would let them pass. A write's AW request comes in the cycle
-of its first W beat.
+they follow, so an early response would let them pass. AW and W are driven independently, so a
+write's AW request may come before or after its first W beat, as AXI4 allows.
 
 ``rst_n`` must also reset the controller's posted-credit state and the fabric port (ARESETn),
 since credits and a cut W burst cannot be recovered by one side alone. Each reset must be held

@@ -52,7 +52,8 @@ Ingress port
    * - ``rx_data``
      - in
      - 512
-     - payload; the first payload DW is on bits 31:0 of the first beat
+     - payload; the first payload DW is on bits 31:0 of the first beat, and payload byte n of
+       the beat on bits 8n+7:8n
    * - ``rx_hdr``
      - in
      - 128
@@ -73,7 +74,7 @@ Ingress port
 Every input is registered at the port. The block accepts a beat in every cycle in which
 ``rx_valid`` is high; there is no back-pressure. Beats of one TLP may have idle cycles
 between them, and the next TLP may start in the cycle after ``rx_eop``. A beat with ``rx_sop``
-inside an open TLP counts as a payload beat of that TLP, which is then malformed by its beat
+inside an open TLP counts as a payload beat of that TLP, which is then judged by its beat
 count, and a beat without ``rx_sop`` outside a TLP is dropped. The maximum payload
 is 256 bytes, so a legal TLP has at most four beats.
 
@@ -115,9 +116,10 @@ used; the controller removes any ECRC before the block.
 Outcome of a TLP
 ~~~~~~~~~~~~~~~~
 
-Each TLP has exactly one outcome, taken in the order of this table. The data credits that a
-TLP holds are ceil(Length / 4), with a Length of 0 counted as 1024 DW. A TLP that finds too few
-credits of either kind takes none of them, so the block's count is unchanged by it.
+Each TLP has exactly one outcome, taken in the order of this table. A TLP with data (Fmt 010
+or 011) holds ceil(Length / 4) data credits, with a Length of 0 counted as 1024 DW, and a TLP
+without data holds none. A TLP that finds too few credits of either kind takes none of them,
+so the block's count is unchanged by it.
 
 .. list-table::
    :header-rows: 1
@@ -144,10 +146,13 @@ credits of either kind takes none of them, so the block's count is unchanged by 
      - all others
      - one AXI write; credits returned when its write response arrives
 
-Beats past the count that the header gives are never written to the buffer. A TLP found
-malformed only at ``rx_eop`` may already hold a tracker entry. It is then cancelled: its
-entry, its buffer homes and every dependency on it are freed before any later header is
-allocated, and its credits are returned after that. A cancelled write never reaches AXI.
+Beats past the count that the header gives are never written to the buffer. A TLP whose first
+beat already shows a wrong beat count (``rx_eop`` on the first beat of a longer TLP, or no
+``rx_eop`` on the first beat of a 1-beat TLP) takes no entry, sequence number, tag or alias. A
+longer TLP whose count is found wrong at a later ``rx_eop`` holds an entry and is cancelled. It
+keeps its sequence number, allocation row, tag claim and alias count. Its entry, its buffer
+homes and every dependency on it are freed before any later header is allocated, and its
+credits are returned after that. A cancelled write never reaches AXI.
 
 Credits
 ~~~~~~~
@@ -159,9 +164,10 @@ each. The first initial credit is driven in the cycle that follows the 18th risi
 ``clk`` after ``rst_n`` rises (two edges of reset synchronization and 16 of delay). The
 controller's credit state must leave reset no later than 16 cycles after ``rst_n`` rises.
 The ``rx_*`` inputs are ignored until the internal reset is released, two edges after
-``rst_n`` rises. Credits of retired writes and consumed TLPs share the outputs, at most one header credit
-and 16 data credits in a cycle, in the order in which they became due. No credit is returned
-while ``rst_n`` is low.
+``rst_n`` rises. Credits of retired writes and consumed TLPs share the outputs, at most one
+header credit and 16 data credits in a cycle, in the order in which they became due. Data
+credits due for several TLPs are pooled, so one cycle can carry credits of more than one TLP.
+No credit is returned while ``rst_n`` is low.
 
 AXI4 write port
 ---------------
@@ -214,13 +220,13 @@ AXI4 write port
      - write response; any bresp other than 00 is an error response
    * - ``axi_bready``
      - 1
-     - 1 except while ``rst_n`` is low
+     - 1 except while ``rst_n`` is low and for two ``clk`` edges after it rises
 
 ``axi_awvalid`` and ``axi_wvalid`` stay high until their ready is seen, with their payload
-unchanged. A write's AW request is driven in the cycle of its first W beat, and the W bursts
-follow the order of the AW requests. A 64-byte-aligned write leaves with as many W beats as
-it arrived with; a write at a DW offset that spans one more 64-byte line leaves with one more
-beat.
+unchanged. AW and W are driven independently, so a write's AW request may come before or after
+its first W beat, as AXI4 allows. The W bursts follow the order of the AW requests. A
+64-byte-aligned write leaves with as many W beats as it arrived with; a write at a DW offset
+that spans one more 64-byte line leaves with one more beat.
 
 Streams and slots
 ~~~~~~~~~~~~~~~~~
@@ -266,8 +272,9 @@ Responses
 A write response retires the oldest issued write of slot ``axi_bid`` that has no response yet.
 It returns that write's header credit and data credits. A response that matches no issued write
 is dropped and counted in CNT_UNEXPECTED_RESPONSE alone, whatever its bresp. An error response
-also sets the slot's bit in SLOT_ERR and counts in CNT_ERROR_RESPONSE; if the slot's SLOT_ERR bit was clear, the retirement
-row records the write's sequence number and address.
+also sets the slot's bit in SLOT_ERR and counts in CNT_ERROR_RESPONSE; if the slot's SLOT_ERR
+bit was clear or is cleared in that cycle, the retirement row records the write's sequence
+number and address.
 
 Latency and rate
 ~~~~~~~~~~~~~~~~
@@ -278,7 +285,8 @@ takes one beat and issues one beat per cycle. 64-byte-aligned writes with the ID
 run at full rate while the fabric answers each write within 30 x ``TRACKER_ENTRIES`` / 48
 cycles of its WLAST (64-byte writes) or 160 x ``TRACKER_ENTRIES`` / 48 cycles (256-byte
 writes). Writes at a DW offset leave with one more W beat per 64-byte line crossed, so they run
-at 50% (64-byte) and 80% (256-byte) of line rate.
+at 50% (64-byte) and 80% (256-byte) of line rate. These rate figures hold from 45 entries
+up.
 
 APB4 port
 ---------
@@ -289,10 +297,12 @@ APB4 port
 and W1C registers. All registers live in the core domain. Each access crosses to ``clk`` as a
 toggle request and back as a toggle acknowledge, so ``apb_pready`` rises in the 4th access
 cycle with ``clk`` at 1.25 ns and ``pclk`` at 10 ns; an access whose setup phase starts within
-4 ``pclk`` edges after ``presetn`` rises may end as late as the 6th access cycle. An address with
-``apb_paddr[1:0]`` not 0 is not in the table. An access to an address not in the table ends
-with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register ends
-without an error and changes nothing, and reserved bits read 0.
+4 ``pclk`` edges after ``presetn`` rises may end as late as the 6th access cycle. An access
+whose setup phase ends within two ``pclk`` edges after ``rst_n`` rises may still end at once
+with ``apb_pslverr`` high. An address with ``apb_paddr[1:0]`` not 0 is not in the table. An
+access to an address not in the table ends with ``apb_pslverr`` high, reads 0 and changes
+nothing. A write to a read-only register ends without an error and changes nothing, and
+reserved bits read 0.
 
 Registers
 ~~~~~~~~~
@@ -382,24 +392,21 @@ Registers
      - RO
      - retirement row of the selected slot, bits 31:0 and 63:32
 
-A 12-bit sequence number counts the writes allocated in all slots and wraps at 4096. It is 0
-after a core reset, and a write that is later cancelled as malformed has used its number.
+A 12-bit sequence number counts the writes allocated in all slots and wraps at 4096. The first
+write after a core reset has sequence number 0, and a write that is later cancelled as
+malformed has used its number.
 
 .. list-table:: Allocation row
    :header-rows: 1
 
    * - bits
      - field
-   * - 15:0
-     - requester ID
-   * - 35:16
-     - PASID
-   * - 36
-     - PASID valid
    * - 48:37
      - sequence number of the slot's last allocated write
    * - 54:49
      - tracker entry of that write
+   * - 15:0, 35:16, 36
+     - requester ID, PASID and PASID valid of that write (its own, also for an alias)
    * - 63:55
      - 0
 
@@ -413,7 +420,7 @@ after a core reset, and a write that is later cancelled as malformed has used it
    * - 13:12
      - its bresp
    * - 14
-     - an error was recorded
+     - set when the slot's error fields first record an error, cleared only by a core reset
    * - 26:15
      - sequence number of the first write that received an error response
    * - 31:27
@@ -422,11 +429,10 @@ after a core reset, and a write that is later cancelled as malformed has used it
      - that write's awaddr[37:6]
 
 The error fields of a retirement row keep the first error until software clears the slot's
-SLOT_ERR bit; the next error response after that records again. Bit 14 stays set after the
-clear until it is overwritten. A row that has never been written reads 0, and retirement-row
-bits 63:15 read 0 until the slot's first error, since the block keeps their validity in
-flip-flops, which a core reset clears. After a core reset every row therefore reads 0 until
-its slot is used again.
+SLOT_ERR bit; the next error response after that records again. A row that has never been
+written reads 0, and retirement-row bits 63:15 read 0 until the slot's first error, since the
+block keeps their validity in flip-flops, which a core reset clears. After a core reset every
+row therefore reads 0 until its slot is used again.
 SLOT_IDLE comes from the tracker's flip-flops and is right at all times, so software that waits
 for a slot to drain polls SLOT_IDLE, not the rows.
 
@@ -496,7 +502,8 @@ clears the reset synchronizers of both domains and the two synchronizers of the 
        once with ``apb_pslverr`` high. After release the initial credits are returned as above.
    * - ``presetn`` alone
      - the APB port is idle and answers nothing; the core goes on. An access that was in progress
-       is dropped by the APB side, and the core side finishes its half of the handshake.
+       is dropped. A write cut in its setup phase has no effect, and one cut in its access phase
+       may or may not have taken effect. ``presetn`` alone changes no other register.
    * - both
      - as ``rst_n``, with the APB port idle until ``presetn`` is released
 

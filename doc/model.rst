@@ -25,12 +25,12 @@ Message model
 The controller sends a TLP only when it holds one header credit and the
 TLP's data credits. TLPs travel in order to the block, which either
 consumes them (unsupported, malformed or poisoned) or allocates an entry.
-The block queues credit returns and sends at most one header credit and
-one write's data credits per message. Issued writes leave as one AW and one
-W beat per data-credit unit, on two channels that the fabric takes at its
-own pace, so W may lead or follow its AW. The fabric attaches beats to AWs
-in order, makes complete writes visible in AW order per AXI ID and in any
-order across IDs, and answers each with one B.
+The block queues credit returns. As a simplification, the model sends at
+most one header credit and one write's data credits per message. Issued
+writes leave as one AW and one W beat per data-credit unit, on two channels
+that the fabric takes at its own pace, so W may lead or follow its AW. The
+fabric attaches beats to AWs in order, makes complete writes visible in AW
+order per AXI ID and in any order across IDs, and answers each with one B.
 
 The block is reduced to its ordering contract. The slot of a stream that
 has no write in the block is a free choice, which covers every hash and

@@ -110,8 +110,8 @@ The fabric first samples both valids high at E9, so the idle issue latency, coun
 edge that accepts the last beat to the edge at which both valids are high, is 9 cycles against
 the specification's 12. For a longer write the pick waits for the last beat, which is written
 two edges after it is accepted, so the count is the same from the last beat. No stage may be
-added on this path. The AW request leaves in the cycle of its first W beat, so that a fabric
-that waits for W data before ``axi_awready`` cannot deadlock the shared stall.
+added on this path. AW and W are driven independently, so a write's AW request may come before
+or after its first W beat, as AXI4 allows.
 
 .. list-table:: Retirement
    :header-rows: 1
