@@ -53,7 +53,7 @@ class Tlp:
         return max(1, -(-self.length_dw() // 16)) if self.has_data() else 1
 
     def has_data(self):
-        return bool(self.fmt & 0b010)
+        return self.fmt not in (0b000, 0b001)
 
     def header(self):
         dw0 = (self.fmt << 29) | (self.type << 24) | (self.tc << 20) | (self.ido << 18)
@@ -84,6 +84,8 @@ class Tlp:
 # credits
 
 def data_credits(tlp):
+    if not tlp.has_data():
+        return 0
     return -(-tlp.length_dw() // 4)
 
 
@@ -444,6 +446,14 @@ def self_test():
     expect(data_credits(Tlp(length=16)) == 4 and data_credits(Tlp(length=64)) == 16, "data credits", failures)
     expect(data_credits(Tlp(length=1)) == 1 and data_credits(Tlp(length=0)) == 256, "data credits edge",
            failures)
+    expect(data_credits(Tlp(fmt=0b001, type=0b10000, length=0)) == 0, "message without data", failures)
+    expect(data_credits(Tlp(fmt=0b000, length=1)) == 0 and data_credits(Tlp(fmt=0b001, length=16)) == 0,
+           "no data credit without data", failures)
+    expect(holds_credit(Tlp(fmt=0b001, type=0b10000, length=0), 1, 0), "message on a header credit alone",
+           failures)
+    expect(not holds_credit(Tlp(fmt=0b001, type=0b10000, length=0), 0, 256), "message needs a header credit",
+           failures)
+    expect(not holds_credit(Tlp(length=0, type=0b00001), 1, 255), "length 0 with data needs 256", failures)
 
     # outcomes and their order
     good = Tlp(length=16, address=0x1000)

@@ -255,11 +255,13 @@ module doris_ido_tb;
   longint consumed_header = 0;
   longint consumed_data = 0;
   int lost_credits = 0;
+  bit credit_excess = 1'b0;
   longint first_credit_edge = -1;
   int expected_outcomes [5];
   int expected_alias = -1;
   bit first_tlp_armed = 1'b0;
   bit reset_noise = 1'b0;
+  bit ingress_hold = 1'b0;
   tlp_t first_tlp;
   int unsigned serial = 1;
 
@@ -351,6 +353,7 @@ module doris_ido_tb;
       pd_returned = 0;
       consumed_header = 0;
       consumed_data = 0;
+      credit_excess = 1'b0;
       for (int i = 0; i < 5; i++)
         expected_outcomes[i] = 0;
       if (expected_alias > 0)
@@ -386,16 +389,24 @@ module doris_ido_tb;
       end else if (rx_ph_credit || rx_pd_credit != 5'd0) begin
         lost_credits++;
       end
-      if (entries > 0) begin
-        if (ph_held > entries || pd_held > 16 * entries)
+
+      // an excess stays for every later cycle, so it is reported once until the next rst_n
+      if (entries > 0 && !credit_excess) begin
+        if (ph_held > entries || pd_held > 16 * entries) begin
           error($sformatf("controller holds %0d header and %0d data credits, more than the %0d and %0d advertised",
               ph_held, pd_held, entries, 16 * entries));
-        if (ph_returned > entries + u_sb.retired_header + consumed_header)
+          credit_excess = 1'b1;
+        end
+        if (ph_returned > entries + u_sb.retired_header + consumed_header) begin
           error($sformatf("header credits returned (%0d) exceed the initial %0d plus retired %0d plus consumed %0d",
               ph_returned, entries, u_sb.retired_header, consumed_header));
-        if (pd_returned > 16 * entries + u_sb.retired_data + consumed_data)
+          credit_excess = 1'b1;
+        end
+        if (pd_returned > 16 * entries + u_sb.retired_data + consumed_data) begin
           error($sformatf("data credits returned (%0d) exceed the initial %0d plus retired %0d plus consumed %0d",
               pd_returned, 16 * entries, u_sb.retired_data, consumed_data));
+          credit_excess = 1'b1;
+        end
       end
 
       // ingress
@@ -405,8 +416,8 @@ module doris_ido_tb;
             lead_left = tlp_queue[0].lead;
           if (lead_left > 0) begin
             lead_left--;
-          end else if (tlp_queue[0].without_credit ||
-                       (ph_held >= 1 && pd_held >= data_credits(tlp_queue[0].hdr))) begin
+          end else if (!ingress_hold && (tlp_queue[0].without_credit ||
+                       (ph_held >= 1 && pd_held >= data_credits(tlp_queue[0].hdr)))) begin
             start_tlp();
           end
         end
@@ -496,6 +507,18 @@ module doris_ido_tb;
     end
     if (waited >= limit)
       error($sformatf("TLP %0d not retired in %0d cycles", tag, limit));
+  endtask
+
+  // until the fabric holds that many responses that are due
+  task automatic wait_held(input int count, input int limit = 2000);
+    int waited;
+    waited = 0;
+    while (u_fabric.due_count() < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_fabric.due_count() < count)
+      error($sformatf("%0d of %0d responses held at the fabric after %0d cycles", u_fabric.due_count(), count, limit));
   endtask
 
   function automatic longint aw_edge_of(input int unsigned tag);
@@ -767,6 +790,36 @@ module doris_ido_tb;
   task automatic set_force_ido(input bit value);
     reg_write(REG_CTRL, {31'd0, value});
     force_ido = value;
+  endtask
+
+  // rising edges of clk after now, up to and including the given time
+  function automatic int clk_edges_until(input real at);
+    return int'($floor((at - 1.0) / clk_period) - $floor(($realtime - 1.0) / clk_period));
+  endfunction
+
+  // an access that lets the held responses, or else the held TLPs, go just after a clk edge, counted from the last
+  // one at or before the pclk edge that ends the setup phase; counted from psel instead, the crossing would move the
+  // core's cycle of the access by one from try to try
+  task automatic access_meeting(input bit write, input logic [11:0] address, input logic [31:0] data, input int edges,
+      input bit responses, output logic [31:0] value);
+    fork
+      u_apb.request(write, address, data, 4'hF);
+      begin
+        real setup_end;
+        wait (apb_psel === 1'b1);
+        setup_end = $realtime - SKEW + pclk_period;
+        repeat (clk_edges_until(setup_end) + edges) @(posedge clk);
+        #(SKEW);
+        if (responses)
+          u_fabric.hold = 1'b0;
+        else
+          ingress_hold = 1'b0;
+      end
+    join
+    if (u_apb.last_status != 0 || u_apb.last_error)
+      error($sformatf("APB %0s of %03h: status %0d pslverr %0d", write ? "write" : "read", address, u_apb.last_status,
+          u_apb.last_error));
+    value = u_apb.last_rdata;
   endtask
 
   // counters and error bits against the model, then cleared
@@ -1780,6 +1833,137 @@ module doris_ido_tb;
           retire_row, seq));
   endtask
 
+  // a SLOT_ERR clear against the error response of the slot's next write, swept over the clk edges of the clear
+  task automatic clear_meets_error();
+    stream_t s;
+    tlp_t first;
+    tlp_t second;
+    int slot;
+    int kept;
+    int recorded;
+    logic [11:0] error_register;
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [31:0] row_low;
+    logic [31:0] row_high;
+    logic [31:0] expected_low;
+    logic [31:0] expected_high;
+    logic [11:0] first_sequence;
+    logic [11:0] second_sequence;
+    s = new_stream(-1, -1, 1'b0);
+    kept = 0;
+    recorded = 0;
+    for (int edges = -6; edges <= 41; edges++) begin
+
+      // the first error since the bit was cleared
+      first = make_tlp(s, 16, 0, 1'b1);
+      first.bresp = 2'b10;
+      send(first);
+      drain("SLOT_ERR clear, first error");
+      if (edges == -6) begin
+        slot = awid_of(first.serial);
+        error_register = slot < 32 ? REG_SLOT_ERR_LO : REG_SLOT_ERR_HI;
+        mask = 32'(1) << (slot % 32);
+        reg_write(REG_SLOT_SEL, 32'(slot));
+      end
+      reg_read(error_register, value);
+      reg_read(REG_RETIRE_ROW_LO, row_low);
+      first_sequence = row_low[11:0];
+      second_sequence = first_sequence + 12'd1;
+      if ((value & mask) == 0 || row_low != {5'd0, first_sequence, 1'b1, 2'b10, first_sequence})
+        error($sformatf("SLOT_ERR clear: after a first error on slot %0d, SLOT_ERR %08h and retirement row %08h",
+            slot, value, row_low));
+
+      // the next write's error response, held until the clear is on its way
+      second = make_tlp(s, 16, 0, 1'b1);
+      second.bresp = 2'b10;
+      u_fabric.hold = 1'b1;
+      send(second);
+      wait_held(1);
+      access_meeting(1'b1, error_register, mask, edges, 1'b1, value);
+      wait_retired(second.serial);
+      reg_read(error_register, value);
+      reg_read(REG_RETIRE_ROW_LO, row_low);
+      reg_read(REG_RETIRE_ROW_HI, row_high);
+
+      // a response before the clear is wiped with its bit; in the clear's cycle or after it, it sets the bit again
+      // and is the first error
+      if ((value & mask) != 0) begin
+        recorded++;
+        expected_low = {5'd0, second_sequence, 1'b1, 2'b10, second_sequence};
+        expected_high = u_sb.writes[number_of[second.serial]].awaddr[37:6];
+      end else begin
+        kept++;
+        expected_low = {5'd0, first_sequence, 1'b1, 2'b10, second_sequence};
+        expected_high = u_sb.writes[number_of[first.serial]].awaddr[37:6];
+      end
+      if (row_low != expected_low || row_high != expected_high)
+        error($sformatf("SLOT_ERR clear of slot %0d, error response of sequence %0d released at clk edge %0d of the write: bit %0d, retirement row %08h_%08h, expected %08h_%08h",
+            slot, second_sequence, edges, (value & mask) != 0, row_high, row_low, expected_high, expected_low));
+      reg_write(error_register, mask);
+      u_sb.clear_slot_errors(64'(1) << slot);
+    end
+    $display("SLOT_ERR clear against an error response: %0d responses before the clear, %0d at or after it", kept,
+        recorded);
+    if (kept == 0 || recorded == 0)
+      error("SLOT_ERR clear: the sweep never crossed the clear");
+  endtask
+
+  // a Message without data: Fmt 001, Type 10000, Length 0 and code ERR_COR
+  function automatic tlp_t message_tlp(input stream_t s);
+    tlp_t t;
+    t = make_tlp(s, 1, 0, 1'b0);
+    t.hdr = make_header(3'b001, 5'b10000, 3'd0, 1'b0, 1'b0, 10'd0, s.requester, 8'(random32()), 4'h3, 4'h0, '0);
+    t.beats = 1;
+    return t;
+  endfunction
+
+  task automatic expect_message_credits(input string where, input longint header_before, input longint data_before);
+    wait_sent();
+    cycles(40);
+    if (ph_returned - header_before != 1 || pd_returned - data_before != 0)
+      error($sformatf("%s: %0d header and %0d data credits returned, expected 1 and 0", where,
+          ph_returned - header_before, pd_returned - data_before));
+  endtask
+
+  // a Message without data consumes one header credit and no data credit
+  task automatic message_without_data();
+    stream_t s;
+    int writes;
+    longint header_before;
+    longint data_before;
+    s = new_stream(-1, -1, 1'b0);
+
+    // five header credits and 80 data credits left, the other entries held by 64 DW writes
+    writes = entries - 5;
+    u_fabric.hold = 1'b1;
+    for (int i = 0; i < writes; i++)
+      send(make_tlp(s, 64, 0, 1'b1));
+    wait_sent();
+    wait_held(writes);
+    if (ph_held != 5 || pd_held != 80)
+      error($sformatf("Message among held writes: controller holds %0d header and %0d data credits, expected 5 and 80",
+          ph_held, pd_held));
+    header_before = ph_returned;
+    data_before = pd_returned;
+    send(message_tlp(s));
+    expect_message_credits("Message on 5 header and 80 data credits", header_before, data_before);
+    expect_reg(REG_CNT_NO_CREDIT, 32'd0, "CNT_NO_CREDIT after a Message on 80 data credits");
+    expect_reg(REG_CNT_UNSUPPORTED, 32'd1, "CNT_UNSUPPORTED after a Message on 80 data credits");
+    u_fabric.hold = 1'b0;
+    drain("Message among held writes");
+    check_counters("Message among held writes");
+
+    // at full credits
+    header_before = ph_returned;
+    data_before = pd_returned;
+    send(message_tlp(s));
+    expect_message_credits("Message at full credits", header_before, data_before);
+    expect_reg(REG_CNT_UNSUPPORTED, 32'd1, "CNT_UNSUPPORTED after a Message at full credits");
+    drain("Message at full credits");
+    check_counters("Message at full credits");
+  endtask
+
   task automatic unexpected_responses();
     stream_t pool [];
     pool = new [4];
@@ -1799,6 +1983,12 @@ module doris_ido_tb;
 
   task automatic test_errors();
     stream_t pool [];
+
+    // a clear against a response, and a Message without data
+    clear_meets_error();
+    check_counters("SLOT_ERR clear against an error response");
+    message_without_data();
+
     pool = new [6];
     for (int i = 0; i < 6; i++)
       pool[i] = new_stream(-1, -1, chance(50));
@@ -1895,6 +2085,90 @@ module doris_ido_tb;
       end
   endtask
 
+  // row reads that meet the first row writes of a slot after rst_n, swept over the clk edges of the read; the RAMs
+  // still hold the rows of the round before the reset, which must never show
+  int row_meetings [4][2];
+
+  task automatic count_meeting(input int read, input string what, input int edges, input logic [31:0] value,
+      input logic [31:0] old_row, input logic [31:0] new_row);
+    if (value == old_row)
+      row_meetings[read][0]++;
+    else if (value == new_row)
+      row_meetings[read][1]++;
+    else
+      error($sformatf("%s, released at clk edge %0d of the read: %08h, expected %08h from before the write or %08h from after it",
+          what, edges, value, old_row, new_row));
+  endtask
+
+  task automatic reads_meet_first_writes();
+    stream_t a;
+    stream_t b;
+    tlp_t t;
+    logic [36:0] key;
+    logic [31:0] value;
+    string what [4];
+    what = '{"ALLOC_ROW_HI against the first allocation after rst_n",
+        "RETIRE_ROW_LO against the first retirement after rst_n",
+        "RETIRE_ROW_LO against the first error after a good write", "RETIRE_ROW_HI against the first error"};
+    for (int i = 0; i < 4; i++)
+      row_meetings[i] = '{0, 0};
+    fresh_sets();
+    a = new_stream(-1, -1, 1'b1);
+    b = new_stream(-1, -1, 1'b0);
+    key = stream_key(a.pasid_valid, a.pasid, a.requester);
+
+    // each round after rst_n: sequence 0 on slot B, then sequence 1 and 2 on A and sequence 3 on B
+    for (int edges = -6; edges <= 42; edges++) begin
+      core_reset();
+      wait_credits("row reads against row writes");
+      send(make_tlp(b, 16, 0, 1'b1));
+      drain("row reads, slot B");
+      reg_write(REG_SLOT_SEL, 32'(set_of(a)));
+
+      // allocation row of A
+      t = make_tlp(a, 16, 0, 1'b1);
+      ingress_hold = 1'b1;
+      u_fabric.hold = 1'b1;
+      send(t);
+      access_meeting(1'b0, REG_ALLOC_ROW_HI, 32'd0, edges, 1'b0, value);
+      count_meeting(0, what[0], edges, value, 32'd0, {27'd1, key[36:32]});
+
+      // retirement row of A, first written
+      wait_held(1);
+      access_meeting(1'b0, REG_RETIRE_ROW_LO, 32'd0, edges, 1'b1, value);
+      wait_retired(t.serial);
+      count_meeting(1, what[1], edges, value, 32'd0, 32'h0000_0001);
+
+      // first error of A
+      t = make_tlp(a, 16, 0, 1'b1);
+      t.bresp = 2'b10;
+      u_fabric.hold = 1'b1;
+      send(t);
+      wait_held(1);
+      access_meeting(1'b0, REG_RETIRE_ROW_LO, 32'd0, edges, 1'b1, value);
+      wait_retired(t.serial);
+      count_meeting(2, what[2], edges, value, 32'h0000_0001, {5'd0, 12'd2, 1'b1, 2'b10, 12'd2});
+
+      // first error of B, in the address half
+      reg_write(REG_SLOT_SEL, 32'(set_of(b)));
+      t = make_tlp(b, 16, 0, 1'b1);
+      t.bresp = 2'b10;
+      u_fabric.hold = 1'b1;
+      send(t);
+      wait_held(1);
+      access_meeting(1'b0, REG_RETIRE_ROW_HI, 32'd0, edges, 1'b1, value);
+      wait_retired(t.serial);
+      count_meeting(3, what[3], edges, value, 32'd0, u_sb.writes[number_of[t.serial]].awaddr[37:6]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      $display("%s: %0d reads before the write, %0d after it", what[i], row_meetings[i][0], row_meetings[i][1]);
+      if (row_meetings[i][0] == 0 || row_meetings[i][1] == 0)
+        error($sformatf("%s: the sweep never crossed the row write", what[i]));
+    end
+    core_reset();
+    after_core_reset("after the row reads");
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [63:0] alloc_row;
@@ -1919,6 +2193,7 @@ module doris_ido_tb;
     tlp_t e1;
     tlp_t e2;
     tlp_t e3;
+    reads_meet_first_writes();
     expected_alias = 0;
 
     // read-only values
@@ -2228,11 +2503,72 @@ module doris_ido_tb;
     set_force_ido(1'b0);
   endtask
 
+  // presetn alone with the port idle runs no access again; one write since the last presetn leaves the request
+  // toggle at 1
+  task automatic presetn_repeats_nothing();
+    stream_t s;
+    s = new_stream(-1, -1, 1'b0);
+    apb_reset();
+    reg_write(REG_CNT_MALFORMED, random32());
+    expected_outcomes[OUT_MALFORMED] = 0;
+    for (int i = 0; i < 3; i++)
+      send(bad_tlp(s, 10));
+    drain("malformed TLPs before presetn");
+    cycles(urange(10, 100));
+    apb_reset();
+    expect_reg(REG_CNT_MALFORMED, 32'd3, "CNT_MALFORMED after presetn alone, its clear the last access before it");
+    check_counters("presetn after a counter clear");
+  endtask
+
+  // a CTRL write cut by presetn in its setup phase, from a requester whose psel falls only at the next pclk edge
+  task automatic write_cut_in_setup();
+    logic [31:0] value;
+    real delay;
+    real first_delay;
+    int taken;
+    taken = 0;
+    first_delay = 0.0;
+    apb_reset();
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      delay = 0.5 + 0.7 * real'(attempt) / 23.0;
+      reg_write(REG_SLOT_SEL, 32'(attempt));
+      u_apb.clocked_reset = 1'b1;
+      fork
+        u_apb.access(1'b1, REG_CTRL, {31'd0, !force_ido}, 4'hF, 1'b0);
+        begin
+          wait (apb_psel === 1'b1);
+          #(delay);
+          presetn = 1'b0;
+          repeat (4) @(posedge pclk);
+          #(SKEW);
+          presetn = 1'b1;
+        end
+      join
+      u_apb.clocked_reset = 1'b0;
+      if (u_apb.last_status != 1)
+        error($sformatf("CTRL write with presetn %0.2f ns into its setup phase: status %0d, expected dropped", delay,
+            u_apb.last_status));
+      reg_read(REG_CTRL, value);
+      if (value !== {31'd0, force_ido}) begin
+        if (taken == 0)
+          first_delay = delay;
+        taken++;
+        reg_write(REG_CTRL, {31'd0, force_ido});
+      end
+      expect_reg(REG_SLOT_SEL, 32'(attempt), "SLOT_SEL written before a cut CTRL write");
+    end
+    if (taken > 0)
+      error($sformatf("CTRL write cut by presetn in its setup phase took effect in %0d of 24 tries, first with presetn %0.2f ns into the setup phase",
+          taken, first_delay));
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     stream_t s;
     tlp_t t;
     int lost;
+    presetn_repeats_nothing();
+    write_cut_in_setup();
     s = new_stream(-1, -1, 1'b0);
 
     // rst_n alone in mid-traffic, with a TLP, a response and an APB access in the first cycle after it

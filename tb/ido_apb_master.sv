@@ -46,9 +46,12 @@ module ido_apb_master
   real last_end = 0.0;
   int longest = 0;
 
-  // the bus is idle while its own reset is low
-  assign psel = select && presetn;
-  assign penable = enable && presetn;
+  // the bus is idle while its own reset is low, unless the requester's flip-flops reset on the clock, in
+  // which case psel and penable fall only after the next pclk edge
+  bit clocked_reset = 1'b0;
+
+  assign psel = select && (presetn || clocked_reset);
+  assign penable = enable && (presetn || clocked_reset);
 
   initial begin
     paddr = '0;

@@ -43,6 +43,9 @@ module ido_fabric
   bit armed = 1'b0;
   logic [5:0] armed_id = '0;
 
+  // responses wait while hold is set; one that is due goes on the edge after the release
+  bit hold = 1'b0;
+
   request_t requests [$];
   longint wlast_edges [$];
   response_t pending [$];
@@ -80,6 +83,15 @@ module ido_fabric
     r.resp = 2'b00;
     r.due = cyc;
     pending.push_back(r);
+  endfunction
+
+  function automatic int due_count();
+    int count;
+    count = 0;
+    foreach (pending[i])
+      if (pending[i].due <= cyc + 1)
+        count++;
+    return count;
   endfunction
 
   function automatic bit quiet();
@@ -166,7 +178,7 @@ module ido_fabric
         int best;
         best = -1;
         foreach (pending[i])
-          if (pending[i].due <= cyc + 1 && (best < 0 || pending[i].due < pending[best].due))
+          if (!hold && pending[i].due <= cyc + 1 && (best < 0 || pending[i].due < pending[best].due))
             best = i;
         if (best >= 0) begin
           bvalid <= 1'b1;

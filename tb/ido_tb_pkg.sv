@@ -117,8 +117,11 @@ package ido_tb_pkg;
     return hdr[63:48];
   endfunction
 
+  // a TLP without data (Fmt 000 or 001) holds no data credit, whatever its Length field
   function automatic int data_credits(input logic [127:0] hdr);
     /* verilator no_inline_task */
+    if (hdr[31:30] == 2'b00)
+      return 0;
     return (length_dw(hdr) + 3) / 4;
   endfunction
 
