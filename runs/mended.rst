@@ -1,0 +1,66 @@
+Layout of the mended RTL (run m1)
+=================================
+
+Commit c87d31d mends four defects of the RTL that run f3 signed off (50ce51c). The mends add
+little logic: a reset term on the APB handshake's start, a launch enable on the request
+fields, a 64-bit mask of the slot-error bits that a clear of the same cycle removes, three
+flags sampled with the row read in place of a 6-bit select register, and a mux that gives a TLP
+without data no data credit. They still change the netlist that placement starts from, so the
+layout is built again from an empty build folder with the b0bc50c flow, unchanged, rather than
+patched into run f3's database.
+
+Run m1 began at 18:49 on 2026-12-26 from a checkout of c87d31d, with ``make -j 2`` of the final
+database, GDS and parasitics, in an empty folder under ``/var/cache`` that ``build`` links to.
+The commits after c87d31d change no stage input (design.json, the RTL, the constraints and the
+flow are unchanged; they touch the sign-off configuration, the testbench, the reference model
+and the documents), so a checkout of any of them finds m1's stages up to date.
+
+Stages
+------
+
+Setup is at SS, hold at SS and FF, from each stage's report; run f3's figures are those of the
+README and of runs/route.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - seconds
+     - m1 setup ps
+     - m1 hold ps (SS, FF)
+     - f3 setup ps
+   * - synthesis (48,568 logic cells; f3 48,644)
+     - 150
+     -
+     -
+     -
+   * - floorplan, scan, grid
+     - 16, 2, 17
+     -
+     -
+     -
+   * - global placement, chains, repair, detailed placement
+     - 389, 3, 57, 32
+     - +36.9
+     - +8.1, -13.9
+     - +61.2
+   * - clock tree and repair
+     - 367
+     - +1.4
+     - +19.2, +3.3
+     - +18.9
+   * - global route and repair (no overflow)
+     - 756
+     - +0.7
+     - +25.1, +6.6
+     - +1.3
+
+The worst path after the tree runs from the header register through the header decoder's
+length checks to the payload buffer's write clock gate (15 levels, +1.4 ps); after global
+route the worst paths end at the slot-error bits and the tracker's pick registers, as on run
+f3. Neither worst path, as each report gives it in full, passes through the mends' logic.
+
+Where the run stands
+--------------------
+
+At the commit of this record m1 is in detailed routing, which began at 19:22.

@@ -13,51 +13,36 @@ The picture is the final layout of run f3 after its ECOs (`make layout-image`): 
 row on the north edge as four slices, the small macros on the south edge, the tracker over the
 south half and the aligner and skid registers in the east strip.
 
-The design is **signed off**. `make signoff` at commit b0bc50c ended **SIGNOFF PASS**: 28
-checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge.
-The project's own scripts passed in the same run. `signoff run --release` on the same build, at
-commit fe4f819, gave SIGNOFF PASS with 29 checks, record among them (the figures lie within 2%
-of `runs/signoff.csv`). The RTL is frozen at commit 50ce51c and its outline fixed (core 233.064
-x 166.590 um, die 237.384 x 170.910 um). Setup is met at every corner (SS +2.9 ps, TT +133.8,
-FF +184.0), hold too (FF +3.5 ps), and the worst slew is 319.8 ps at SS against the 0.32 ns
-limit. The flow ends with two rounds of a last sizing ECO that reroute only the nets they
-change (`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`, `flow/final_eco_route.tcl`); the
-second sized the one driver whose rerouted wire had left 2 pins over the slew limit. That `make
-signoff` ran on the build folder of the rebuild from an empty checkout of commit f4fa652, whose
-stages up to the threshold-voltage swap it kept, as their inputs had not changed; it built both
-ECO rounds, the GDS, the extraction and the whole sign-off run again. The whole flow was not
-rebuilt from an empty checkout at this commit.
+The RTL at commit c87d31d mends four defects of the signed-off RTL: an APB access that
+`presetn` alone could run again, or let take effect from its cut setup phase; a SLOT_ERR clear
+that met an error response and lost the new error; row reads that met a row's first write and
+returned stale RAM content; and data credits charged to TLPs without data. The testbench has a
+test for each, which fails on the RTL before the mends and passes on the present one (commit
+26df101). The layout signed off so far, run f3, is of that earlier RTL (frozen at 50ce51c):
+`make signoff` at b0bc50c ended **SIGNOFF PASS** (28 passed), and the release build r1 rebuilt
+it byte for byte from an empty build folder and passed `make signoff` again (runs/release.rst).
+It does not sign off the present RTL. The layout of the mended RTL, run m1 (runs/mended.rst),
+runs the same flow from an empty build folder at c87d31d; at this commit it has passed global
+route with no overflow at +0.7 ps and is in detailed routing. Its sign-off is **open**, and
+release 1.0 has not been made.
 
-Work since then (runs/closure.rst) looked for the causes of that chain of repairs and tried
-three shorter flows, each from an empty build folder with `make signoff`, each on a cause
-measured in the one before. The global-route estimate was 1.24 times light on wire capacitance
-and 1.39 on wire delay in the tracker, and most hold buffers served the scan chain inputs, not
-the SRAM pins. Attempt 1 (f92597a) was stopped at its tree stage; attempt 2 (1d5be1d) reached
-the extracted routed database in 2 hours 3 minutes at -43.3 ps and 48 slew pins (the b0bc50c
-flow: -168.1 ps and 270 pins there) and stopped on a fault of its post-route ECO; attempt 3
-(2521a0e to aaa53ca) met +8.3 ps at global route with no overflow, but its detailed route stood
-at 66 violations after 2 hours 38 minutes and was stopped, short of the 5 hours. `make signoff`
-therefore keeps the b0bc50c flow, whose rebuild from an empty build folder takes about 7 hours
-15 minutes; that time, the 41.2 GB peak of its first ECO's reroute and its thin margins stand
-in `signoff/pending` under project keys. The hand-off views stand alone and have their own
-check (`make handoff-check`), which passes 42 items on the signed-off database
-(runs/handoff.rst); `make signoff` runs both after the sign-off command, and no `make signoff`
-has yet run with them. Release 1.0 has not been made: it needs such a `make signoff` from an
-empty build folder at its commit. That build, run r1 (runs/release.rst), began in an empty
-folder at commit 79a3fb4 and went on at 3080ede, whose stage inputs are the same; its stages
-took 5 hours 41 minutes through the final database and GDS, and every database from detailed
-routing to the final one is byte-identical to run f3's, the final one being the database that
-sign-off passed. Its `make signoff` then ended with SIGNOFF PASS (28 passed), the hand-off
-check (42 passed) and every own script passing. `signoff run --release --record` on that
-build and CI on the release commit are still to run. A `signoff
-run --release` at 3080ede on run f3's signed-off build gave SIGNOFF PASS (29 passed), so the
-project's own rows in `signoff/pending` do not hold a release back.
+The outline is fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow ends
+with two rounds of a last sizing ECO that reroute only the nets they change
+(`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`, `flow/final_eco_route.tcl`). Three shorter
+flows were tried (runs/closure.rst) and none reached a clean routed database, so `make signoff`
+keeps the b0bc50c flow, whose rebuild from an empty build folder takes about 7 hours 15
+minutes. That time, the 41.2 GB peak of its first ECO's reroute and the thin margins of run f3
+stand in `signoff/pending` under project keys. The hand-off views stand alone and have their
+own check (`make handoff-check`, runs/handoff.rst), which `make signoff` runs after the
+sign-off command.
 
 ## Targets and results
 
 Figures come from the whole sign-off run of `make signoff` at commit b0bc50c on run f3 after
-both rounds of its last sizing ECO (RTL 50ce51c; runs/route.rst, 'Last sizing ECO'), except
-where the row names another source.
+both rounds of its last sizing ECO (RTL 50ce51c, before the mends; runs/route.rst, 'Last
+sizing ECO'), except where the row names another source. They are not yet figures of the
+present RTL, whose layout (m1) has not reached sign-off; the bench figures are of the present
+RTL (function checks at 26df101).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -81,9 +66,10 @@ where the row names another source.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst, doc/integration.rst), the review
 table (doc/design_review.rst), the Murphi models (`make model`), the Python reference model,
-the RTL of every unit at full size, frozen at 50ce51c with its outline in `flow/outline.tcl`,
-the testbench (ten runs, all passing, with the three workload figures), the flow through
-every stage to GDS (scan, clock tree, global and detailed routing, fill, an ECO on the
+the RTL of every unit at full size, with its outline in `flow/outline.tcl` (frozen at 50ce51c;
+the four mends of c87d31d are its only change since), the testbench (ten runs, all passing on
+the present RTL, with the three workload figures), and, for the RTL before the mends, the flow
+through every stage to GDS (scan, clock tree, global and detailed routing, fill, an ECO on the
 extracted routed database, a threshold-voltage swap and two rounds of a last sizing ECO), and
 every check of the whole sign-off run on the final database: lock, design, bench, coverage,
 mutants, gate simulation, size, equivalence, RTL against the final netlist, structure,
@@ -93,12 +79,23 @@ constraints, exceptions and goals. The project's own scripts ran on the same dat
 in the same `make signoff`: the floorplan and scan check (15 core chains of 874 to 875
 flip-flops, one APB chain of 86), utilization and SLVT share (`make final-checks`), the scan
 shift simulation through all 16 chains of the final netlist (`make scan-shift`) and the
-four-state Icarus run (`make xcheck`), all passing. Coverage is 100% of lines and 99.7% of
-branches, and 29 of 30 and 19 of 20 drawn mutants are caught. `signoff/pending` holds
+four-state Icarus run (`make xcheck`), all passing. On the present RTL, coverage is 100% of
+lines and 99.7% of branches, and 29 of 30 and 19 of 20 drawn mutants are caught (sign-off's
+function checks at 26df101). `signoff/pending` holds
 three rows under project keys, none of them a sign-off check: the rebuild time, the reroute's
 peak memory and the margins, each with its figure.
 
 Open, and weaknesses of the closed design:
+- the layout of the present RTL (run m1) and its `make signoff`: m1 is in detailed routing at
+  this commit, and no database of the mended RTL has been signed off;
+- a TLP with Fmt 1xx (a prefix or a reserved format) is charged ceil(Length / 4) data credits by
+  the RTL, the bench and the model, while the interface manual gives data credits only for
+  TLPs with data (Fmt 010 and 011) and without data (Fmt 000 and 001). No test sends Fmt 1xx;
+- the model notes' AHEAD_ANY counterexample lets a TLP whose first beat shows a wrong beat count
+  claim a tag, which the RTL never does. The disagreement is in the Murphi model only;
+- the test of a CTRL write cut by `presetn` in its setup phase uses an APB requester that holds
+  `apb_psel` to the next `pclk` edge. With the bench's usual requester, which drops `apb_psel`
+  as `presetn` falls, the RTL before the mends passed it;
 - the margins are thin: setup +2.9 ps at SS, hold +3.5 ps at FF, and a slew of 319.8 ps at
   SS on u_tracker/place9667/A against the 0.32 ns limit. The flow's own timing of the final
   database at SS puts 29 input pins between 300 and 320 ps, 6 of them over 318 ps, because the
@@ -161,9 +158,8 @@ Open, and weaknesses of the closed design:
   The signed-off run kept that rebuild's stages up to the threshold-voltage swap; the first
   ECO round, run again from its changed scripts, wrote a database and DEF byte-identical to
   the earlier one;
-- the hand-off views were written from the signed-off database and checked
-  (`make handoff-check`, 42 items, runs/handoff.rst) in a build folder of their own, not by a
-  `make signoff`. The Liberty models give clock-to-output up to 15.3 ps early (the check's
+- the hand-off views of run f3's database passed their check (`make handoff-check`, 42 items)
+  in the `make signoff` of the release build r1 (runs/handoff.rst, runs/release.rst). The Liberty models give clock-to-output up to 15.3 ps early (the check's
   tolerance is 16 ps, and the integration notes ask the parent to add it), carry the late
   delay only, and are nominal (no derates or uncertainty). In shift mode plain STA clocks only
   2,964 of 13,135 registers through the clock gates, so the shift figures are compared as
