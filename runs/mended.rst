@@ -54,13 +54,24 @@ README and of runs/route.rst.
      - +0.7
      - +25.1, +6.6
      - +1.3
+   * - detailed route (14 threads, 34.5 GB peak), fill, extraction
+     - 6,502, 23, 59
+     - -181.1
+     - +7.4, -7.7
+     - -168.1
 
 The worst path after the tree runs from the header register through the header decoder's
 length checks to the payload buffer's write clock gate (15 levels, +1.4 ps); after global
 route the worst paths end at the slot-error bits and the tracker's pick registers, as on run
 f3. Neither worst path, as each report gives it in full, passes through the mends' logic.
 
+The detailed router converged in ten iterations (50,807, 15,698, 14,451, 1,634, 370, 100, 44,
+22, 22 and 0 violations), where run f3's took eight (51,293 to 0) in 6,803 s. The extracted
+routed database is 13 ps worse than run f3's, on the same kind of path (tracker valid bits to
+the pick registers, 19 levels), and the first ECO's first sizing round left -75.0 ps (f3
+-57.5 ps) before its second and third rounds, buffering, hold repair and reroute.
+
 Where the run stands
 --------------------
 
-At the commit of this record m1 is in detailed routing, which began at 19:22.
+At the commit of this record m1 is in its first ECO, which began at 21:17.

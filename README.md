@@ -22,8 +22,8 @@ test for each, which fails on the RTL before the mends and passes on the present
 `make signoff` at b0bc50c ended **SIGNOFF PASS** (28 passed), and the release build r1 rebuilt
 it byte for byte from an empty build folder and passed `make signoff` again (runs/release.rst).
 It does not sign off the present RTL. The layout of the mended RTL, run m1 (runs/mended.rst),
-runs the same flow from an empty build folder at c87d31d; at this commit it has passed global
-route with no overflow at +0.7 ps and is in detailed routing. Its sign-off is **open**, and
+runs the same flow from an empty build folder at c87d31d; at this commit it has routed with no
+violation (-181.1 ps extracted, run f3 -168.1 ps) and is in its first ECO. Its sign-off is **open**, and
 release 1.0 has not been made.
 
 The outline is fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow ends
@@ -86,7 +86,7 @@ three rows under project keys, none of them a sign-off check: the rebuild time, 
 peak memory and the margins, each with its figure.
 
 Open, and weaknesses of the closed design:
-- the layout of the present RTL (run m1) and its `make signoff`: m1 is in detailed routing at
+- the layout of the present RTL (run m1) and its `make signoff`: m1 is in its first ECO at
   this commit, and no database of the mended RTL has been signed off;
 - a TLP with Fmt 1xx (a prefix or a reserved format) is charged ceil(Length / 4) data credits by
   the RTL, the bench and the model, while the interface manual gives data credits only for
