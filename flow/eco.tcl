@@ -104,8 +104,31 @@ puts "eco: [dict size $touched] nets routed again"
 # congestion (GRT-0116); the detailed router is left to settle the few crowded tiles
 global_route -end_incremental -allow_congestion -congestion_report_file $stages/reports/congestion_eco.rpt
 
-detailed_route -output_drc $stages/reports/eco_route_drc.rpt \
-  -droute_end_iter $detail_route_iterations -verbose 1
+# a new or moved cell can leave a pin of an untouched net without an access point, and the
+# router then stops (DRT-1231, run m1). That net's wires are removed too and the route runs
+# again, the remedy in the sign-off command's notes on tool traps ('signoff help closing',
+# 'asap7, at 20,000 cells and more')
+set route_attempts 6
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $stages/reports/eco_route_drc.rpt \
+      -droute_end_iter $detail_route_iterations -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= $route_attempts || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+    error $message
+  }
+  set net [[$block findITerm $pin] getNet]
+  if {[$net getWire] eq "NULL"} {
+    error "eco: $pin has no access point and its net [$net getName] has no wire left to remove"
+  }
+  odb::dbWire_destroy [$net getWire]
+  puts "eco: $pin has no access point, so the wires of [$net getName] are removed and the route runs again"
+}
 check_antennas -report_file $stages/reports/eco_antennas.txt
 
 filler_placement $fill_cells
