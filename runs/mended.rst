@@ -71,7 +71,28 @@ routed database is 13 ps worse than run f3's, on the same kind of path (tracker 
 the pick registers, 19 levels), and the first ECO's first sizing round left -75.0 ps (f3
 -57.5 ps) before its second and third rounds, buffering, hold repair and reroute.
 
+The first ECO stopped
+---------------------
+
+The first ECO's repair ran as on run f3. Its three sizing rounds took the extracted setup slack
+to -5.3 ps, buffering and a last sizing round to +30.2 ps on its estimate, and hold repair
+followed; 1,799 nets were routed again (run f3: 1,692). Seven minutes into the reroute the
+router stopped::
+
+    eco_sizing_3: setup ss WNS -5.3 ps TNS -8.1 ps, hold ss 7.4 ps, hold ff -7.7 ps
+    eco_design: setup ss WNS 30.2 ps TNS 0.0 ps, hold ss 7.4 ps, hold ff -39.4 ps
+    eco: 1799 nets routed again
+    [ERROR DRT-1231] Pin u_tracker/g_row\[23\].same_r\[0\]$_DFF_P_/SE does not have access point
+
+The register was neither resized nor moved, so a new or moved neighbour took its pin's access,
+as in attempt 2's by-hand reroute (runs/closure.rst). The pin is on net15938, a 46-pin leaf of
+the scan-enable tree. The stage had taken 1,467 s and peaked at 39.0 GB. From commit 7ecc934
+the ECO catches the error, removes that net's wires and routes again, up to six times, the
+remedy in the sign-off command's notes on tool traps (``signoff help closing``, 'asap7, at
+20,000 cells and more'). A route that meets no such pin runs exactly as before. ``make``
+began again at the ECO at 22:08, every earlier stage being up to date.
+
 Where the run stands
 --------------------
 
-At the commit of this record m1 is in its first ECO, which began at 21:17.
+At the commit of this record m1 is in its first ECO again.

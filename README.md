@@ -23,7 +23,9 @@ test for each, which fails on the RTL before the mends and passes on the present
 it byte for byte from an empty build folder and passed `make signoff` again (runs/release.rst).
 It does not sign off the present RTL. The layout of the mended RTL, run m1 (runs/mended.rst),
 runs the same flow from an empty build folder at c87d31d; at this commit it has routed with no
-violation (-181.1 ps extracted, run f3 -168.1 ps) and is in its first ECO. Its sign-off is **open**, and
+violation (-181.1 ps extracted, run f3 -168.1 ps) and is in its first ECO, whose reroute
+stopped once on a pin without access point (DRT-1231) and now removes that net's wires and
+routes again (`flow/eco.tcl`). Its sign-off is **open**, and
 release 1.0 has not been made.
 
 The outline is fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow ends

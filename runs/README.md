@@ -57,3 +57,4 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | r1 | 50ce51c, flow b0bc50c (commits 79a3fb4, then 3080ede) | release build, `make signoff` from an empty build folder: every flow stage to the final database and GDS in 5 h 41 min, each database from detailed routing on byte-identical to run f3's; whole sign-off run SIGNOFF PASS, 28 passed; hand-off check and own scripts pass | +2.9 (f3's database) | 0 | +3.5 (FF) | | | 10,534 | [release.rst](release.rst) |
 | m1 | c87d31d (the four mends), flow b0bc50c | `make` from an empty build folder: global route and repair, no overflow; detailed routing under way | +0.7 | 0 | +6.6 (FF) | 0 | | 10,665 | [mended.rst](mended.rst) |
 | m1 | c87d31d, flow b0bc50c | detailed route (ten iterations to 0 violations), fill, extraction; first ECO under way | -181.1 | -17.99 | -7.7 (FF) | | 0 | 10,665 | [mended.rst](mended.rst) |
+| m1 | c87d31d, flow b0bc50c | first ECO: sizing and repair to +30.2 ps on its estimate, 1,799 nets rerouted; the reroute stopped on DRT-1231 after 7 minutes; stage run again from commit 7ecc934 | | | | | | | [mended.rst](mended.rst) |
