@@ -90,9 +90,12 @@ the scan-enable tree. The stage had taken 1,467 s and peaked at 39.0 GB. From co
 the ECO catches the error, removes that net's wires and routes again, up to six times, the
 remedy in the sign-off command's notes on tool traps (``signoff help closing``, 'asap7, at
 20,000 cells and more'). A route that meets no such pin runs exactly as before. ``make``
-began again at the ECO at 22:08, every earlier stage being up to date.
+began again at the ECO at 21:49, every earlier stage being up to date.
 
 Where the run stands
 --------------------
 
-At the commit of this record m1 is in its first ECO again.
+In the run again, the ECO removed net15938's wires after the same stop and routed again in
+the same session; the second route passed the point of the first stop (iteration 0 at 80%
+with 28,711 violations after 12 minutes, at 38.6 GB). At the commit of this record it is in
+that route.
