@@ -108,7 +108,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $stages/
 # router then stops (DRT-1231, run m1). That net's wires are removed too and the route runs
 # again, the remedy in the sign-off command's notes on tool traps ('signoff help closing',
 # 'asap7, at 20,000 cells and more')
-set route_attempts 6
+set route_attempts 10
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
@@ -119,15 +119,19 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt >= $route_attempts || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+  set removed 0
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set net [[$block findITerm $pin] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+      puts "eco: $pin has no access point, so the wires of [$net getName] are removed"
+    }
+  }
+  if {$attempt >= $route_attempts || $removed == 0} {
     error $message
   }
-  set net [[$block findITerm $pin] getNet]
-  if {[$net getWire] eq "NULL"} {
-    error "eco: $pin has no access point and its net [$net getName] has no wire left to remove"
-  }
-  odb::dbWire_destroy [$net getWire]
-  puts "eco: $pin has no access point, so the wires of [$net getName] are removed and the route runs again"
+  puts "eco: route attempt $attempt stopped, $removed nets lost their wires, routing again"
 }
 check_antennas -report_file $stages/reports/eco_antennas.txt
 
