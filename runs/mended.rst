@@ -96,6 +96,16 @@ Where the run stands
 --------------------
 
 In the run again, the ECO removed net15938's wires after the same stop and routed again in
-the same session; the second route passed the point of the first stop (iteration 0 at 80%
-with 28,711 violations after 12 minutes, at 38.6 GB). At the commit of this record it is in
-that route.
+the same session. The second route passed the point of the first stop and ended its first two
+iterations at 34,059 and 14,500 violations (run f3's ECO: 25,865 and 6,029), then stopped in
+the third, 43 minutes in, on two more pins of tracker registers that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_tracker/g_row\[12\].requester_r\[2\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin u_tracker/g_row\[21\].pasid_valid_r$_DFF_P_/SE does not have access point
+
+The loop of 7ecc934 took only the first of them, so its third route (from 22:56) will stop on
+the second. From commit c749beb the ECO removes the wires of every pin that a stopped route
+names and tries up to ten times. Each stop costs the route from its start, so a reroute that
+keeps finding such pins late will not fit the time; removing, before the route, the wires of
+the nets on every pin next to a new or moved cell (the route script of the last sizing ECO
+does so for its neighbours) is the alternative, and was not tried here.
