@@ -92,8 +92,8 @@ remedy in the sign-off command's notes on tool traps (``signoff help closing``, 
 20,000 cells and more'). A route that meets no such pin runs exactly as before. ``make``
 began again at the ECO at 21:49, every earlier stage being up to date.
 
-Where the run stands
---------------------
+The ECO run again
+-----------------
 
 In the run again, the ECO removed net15938's wires after the same stop and routed again in
 the same session. The second route passed the point of the first stop and ended its first two
@@ -103,9 +103,15 @@ the third, 43 minutes in, on two more pins of tracker registers that the ECO had
     [ERROR DRT-1231] Pin u_tracker/g_row\[12\].requester_r\[2\]$_DFF_P_/D does not have access point
     [ERROR DRT-1231] Pin u_tracker/g_row\[21\].pasid_valid_r$_DFF_P_/SE does not have access point
 
-The loop of 7ecc934 took only the first of them, so its third route (from 22:56) will stop on
-the second. From commit c749beb the ECO removes the wires of every pin that a stopped route
-names and tries up to ten times. Each stop costs the route from its start, so a reroute that
-keeps finding such pins late will not fit the time; removing, before the route, the wires of
+The loop of 7ecc934 took only the first of them. From commit c749beb the ECO removes the wires
+of every pin that a stopped route names and tries up to ten times; m1 went on with the loop of
+7ecc934. Its third route (from 22:56) ended two iterations at 40,180 and 20,591 violations and
+stopped on the second pin. The fourth, from 23:44 and slowed for 19 minutes by a CI run beside
+it, ended two at 46,253 and 26,681 and was at 60% of its third iteration (25,931 violations,
+no stop) when m1 was stopped by hand at 00:33 on 2026-12-27, unfinished. No ECO database of
+the mended RTL exists, so the ECO, the threshold-voltage swap, both rounds of the last sizing
+ECO, the GDS and ``make signoff`` are still to run.
+
+Each stop costs the route from its start, so a reroute that keeps finding such pins late will not fit the time; removing, before the route, the wires of
 the nets on every pin next to a new or moved cell (the route script of the last sizing ECO
 does so for its neighbours) is the alternative, and was not tried here.

@@ -20,19 +20,21 @@ returned stale RAM content; and data credits charged to TLPs without data. The t
 test for each, which fails on the RTL before the mends and passes on the present one (commit
 26df101). The layout signed off so far, run f3, is of that earlier RTL (frozen at 50ce51c):
 `make signoff` at b0bc50c ended **SIGNOFF PASS** (28 passed), and the release build r1 rebuilt
-it byte for byte from an empty build folder and passed `make signoff` again (runs/release.rst).
+its databases byte for byte from an empty build folder and passed `make signoff` again (runs/release.rst).
 It does not sign off the present RTL. The layout of the mended RTL, run m1 (runs/mended.rst),
-runs the same flow from an empty build folder at c87d31d; at this commit it has routed with no
-violation (-181.1 ps extracted, run f3 -168.1 ps) and is in its first ECO, whose reroute
-stopped once on a pin without access point (DRT-1231) and now removes that net's wires and
-routes again (`flow/eco.tcl`). Its sign-off is **open**, and
-release 1.0 has not been made.
+runs the same flow from an empty build folder at c87d31d. It routed with no violation (-181.1
+ps extracted, run f3 -168.1 ps), and its first ECO then repaired to +30.2 ps on its estimate,
+but the ECO's reroute stopped three times on pins of untouched tracker registers that had lost
+their access points (DRT-1231). The ECO now removes those nets' wires and routes again
+(`flow/eco.tcl`, commit c749beb). m1 was stopped in its fourth route, so the ECO and every
+stage after it are still to run on the mended RTL. Its sign-off is **open**, and release 1.0
+has not been made.
 
 The outline is fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow ends
 with two rounds of a last sizing ECO that reroute only the nets they change
 (`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`, `flow/final_eco_route.tcl`). Three shorter
 flows were tried (runs/closure.rst) and none reached a clean routed database, so `make signoff`
-keeps the b0bc50c flow, whose rebuild from an empty build folder takes about 7 hours 15
+keeps the b0bc50c flow (with the ECO reroute's retry of c749beb), whose rebuild from an empty build folder takes about 7 hours 15
 minutes. That time, the 41.2 GB peak of its first ECO's reroute and the thin margins of run f3
 stand in `signoff/pending` under project keys. The hand-off views stand alone and have their
 own check (`make handoff-check`, runs/handoff.rst), which `make signoff` runs after the
@@ -88,8 +90,11 @@ three rows under project keys, none of them a sign-off check: the rebuild time, 
 peak memory and the margins, each with its figure.
 
 Open, and weaknesses of the closed design:
-- the layout of the present RTL (run m1) and its `make signoff`: m1 is in its first ECO at
-  this commit, and no database of the mended RTL has been signed off;
+- the layout of the present RTL (run m1) and its `make signoff`: m1 was stopped in its first
+  ECO's fourth route, and no database of the mended RTL has been signed off. Each stop on a pin
+  without access point costs the reroute from its start (7 to 43 minutes in on m1), and whether
+  the retry converges is untried; removing before the route the wires of every net on a pin
+  next to a new or moved cell is the alternative (runs/mended.rst);
 - a TLP with Fmt 1xx (a prefix or a reserved format) is charged ceil(Length / 4) data credits by
   the RTL, the bench and the model, while the interface manual gives data credits only for
   TLPs with data (Fmt 010 and 011) and without data (Fmt 000 and 001). No test sends Fmt 1xx;

@@ -58,3 +58,4 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | m1 | c87d31d (the four mends), flow b0bc50c | `make` from an empty build folder: global route and repair, no overflow; detailed routing under way | +0.7 | 0 | +6.6 (FF) | 0 | | 10,665 | [mended.rst](mended.rst) |
 | m1 | c87d31d, flow b0bc50c | detailed route (ten iterations to 0 violations), fill, extraction; first ECO under way | -181.1 | -17.99 | -7.7 (FF) | | 0 | 10,665 | [mended.rst](mended.rst) |
 | m1 | c87d31d, flow b0bc50c | first ECO: sizing and repair to +30.2 ps on its estimate, 1,799 nets rerouted; the reroute stopped on DRT-1231 after 7 minutes; stage run again from commit 7ecc934 | | | | | | | [mended.rst](mended.rst) |
+| m1 | c87d31d, flow c749beb for the ECO | first ECO again: its reroute stopped on DRT-1231 twice more (two pins at 43 minutes, then the second of them); the fourth route was at 60% of its third iteration (25,931 violations) when m1 was stopped by hand, unfinished | | | | | | | [mended.rst](mended.rst) |
