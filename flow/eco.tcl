@@ -99,15 +99,28 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [dict size $touched] nets on new, resized or moved cells"
 # the routed wires fill the global grid, so the 1,300 rerouted nets of run f3 ended in
 # congestion (GRT-0116); the detailed router is left to settle the few crowded tiles
 global_route -end_incremental -allow_congestion -congestion_report_file $stages/reports/congestion_eco.rpt
 
-# a new or moved cell can leave a pin of an untouched net without an access point, and the
-# router then stops (DRT-1231, run m1). That net's wires are removed too and the route runs
-# again, the remedy in the sign-off command's notes on tool traps ('signoff help closing',
-# 'asap7, at 20,000 cells and more')
+# every signal and clock wire is then removed and the whole block is routed again on the
+# global routes. Routed among the old wires, run f3's 1,692 nets took 2 hours 37 minutes and 35
+# iterations, and run m1's stopped three times on pins of untouched registers that a new or
+# moved cell had left without access point (DRT-1231); the detailed-route stage routes the whole
+# block in about 1 hour 50 minutes. The sign-off command's notes on tool traps ('signoff help
+# closing', 'asap7, at 20,000 cells and more') give both remedies
+set removed_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed_wires
+  }
+}
+puts "eco: wires of $removed_wires nets removed, the whole block is routed again"
+
+# should the router still stop on a pin without access point (DRT-1231), the named nets are
+# cleared and the route runs again
 set route_attempts 10
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
