@@ -98,7 +98,7 @@ foreach miss [slew_misses $stages/reports/${eco_out}_eco_slew_estimated.txt] {
   set name [lindex $miss 0]
   set pin [miss_pin $name]
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     if {[dict exists $moved [$inst getName]] || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
       continue
     }
