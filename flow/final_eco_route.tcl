@@ -100,10 +100,57 @@ foreach net [$block getNets] {
 }
 puts "$eco_out route: [dict size $neighbours] nets keep their guides, guides cleared on $cleared routed nets, $rules_dropped of them drop their non-default rule"
 
-# a round that changed nothing keeps its wires as they are
+# a round that changed nothing keeps its wires as they are. A resized neighbour can leave a pin
+# of a net that is not routed again without an access point, and the router then stops
+# (DRT-1231, run m1's first round at age_q[178]/SE). Each net so named gets its guides and rule
+# back and loses its wires, and the route runs again
+set route_attempts 10
 if {[dict size $touched] > 0} {
-  detailed_route -output_drc $stages/reports/${eco_out}_route_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter $detail_route_iterations -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $stages/reports/${eco_out}_route_drc.rpt -drc_report_iter_step 1 \
+        -droute_end_iter $detail_route_iterations -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set reopened 0
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      set net [[$block findITerm $pin] getNet]
+      set name [$net getName]
+      if {![dict exists $saved_guides $name]} {
+        # a net that kept its guides is routed again anyway; its old wire goes
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr reopened
+          puts "$eco_out route: $pin has no access point, so the wires of $name are removed"
+        }
+        continue
+      }
+      foreach row [dict get $saved_guides $name] {
+        lassign $row layer via_layer x0 y0 x1 y1 congested jumper to_term
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect box $x0 $y0 $x1 $y1] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $to_term
+      }
+      dict unset saved_guides $name
+      if {[dict exists $saved_rules $name]} {
+        $net setNonDefaultRule [dict get $saved_rules $name]
+        dict unset saved_rules $name
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr reopened
+      puts "$eco_out route: $pin has no access point, so $name is routed again"
+    }
+    if {$attempt >= $route_attempts || $reopened == 0} {
+      error $message
+    }
+    puts "$eco_out route: attempt $attempt stopped, $reopened nets routed again, routing again"
+  }
 } else {
   puts "$eco_out route: no net changed, nothing routed"
 }
