@@ -23,7 +23,11 @@ close $stream
 
 # The detailed router routes again every net that has a guide, and with all 830,022 guides
 # the first ECO rerouted the whole block. Only the changed nets and the nets of cells within
-# reach of their pins keep their guides here; every other net keeps its extracted wire.
+# reach of their pins keep their guides here; every other net keeps its extracted wire. A
+# neighbour that carries the tree's non-default rule keeps its wire too: on run m1 the first
+# round's changed scan-enable net reached 39 such clock nets, which, routed again under the
+# rule, held 526 of the 819 violations after the second iteration, most against the rails on
+# M1 and M2.
 #
 # Such a kept wire is checked under its net's rule. The tree's trunk nets and the far-register
 # leaf nets that insert_buffer made from them carry the tree's non-default rule (double
@@ -62,7 +66,7 @@ foreach inst [$block getInsts] {
     if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"} {
           dict set neighbours [$net getName] $net
         }
       }
@@ -102,8 +106,8 @@ puts "$eco_out route: [dict size $neighbours] nets keep their guides, guides cle
 
 # a round that changed nothing keeps its wires as they are. A resized neighbour can leave a pin
 # of a net that is not routed again without an access point, and the router then stops
-# (DRT-1231, run m1's first round at age_q[178]/SE). Each net so named gets its guides and rule
-# back and loses its wires, and the route runs again
+# (DRT-1231, run m1's first round at age_q[178]/SE). Each net so named gets its guides back and
+# loses its wires, and the route runs again; a dropped rule comes back after the route
 set route_attempts 10
 if {[dict size $touched] > 0} {
   for {set attempt 1} {1} {incr attempt} {
@@ -136,10 +140,6 @@ if {[dict size $touched] > 0} {
         $guide setIsConnectedToTerm $to_term
       }
       dict unset saved_guides $name
-      if {[dict exists $saved_rules $name]} {
-        $net setNonDefaultRule [dict get $saved_rules $name]
-        dict unset saved_rules $name
-      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
