@@ -177,9 +177,10 @@ The models fixed the following points, which the specification states.
   three edges after ``rx_eop``. The next header allocates four or more
   edges after that ``rx_eop``, so a cancel never meets a later allocation,
   which the model asserts, and needs no mask.
-* A header cancelled in its own compare cycle is not allocated, but its
-  claim still writes the tag and its alias still sets the flag. This is
-  harmless and keeps the cancel out of the tag write enable.
+* The block gives a TLP whose first beat shows a wrong beat count no
+  entry, tag or alias, so no header is cancelled in its own compare cycle.
+  The pipeline model still lets such a header claim and alias, which
+  covers more cases than the block has.
 * An alias flag clears at the edge after a cycle in which its slot had no
   allocated entry, unless an alias joins at that edge.
 * The model starts with every tag invalid. The tag RAM has no reset, so
@@ -311,8 +312,8 @@ AHEAD_ANY (slot busy bypass)
      claims way 1 at edge 6.
   5. A1 issues at edge 5, A2 at edge 7. The fabric makes A2 visible first.
      With the full bypass, Y aliases and A2 takes A1's ``awid``.
-  X and Y only shorten the case. A stream whose tag outlives its writes
-  gives the same hit at Y's compare.
+  X and Y, which the block never lets claim, only shorten the case. A
+  stream whose tag outlives its writes gives the same hit at Y's compare.
 
 RETIRE_MASK (retirement clear masks the new row)
   1. Cycle 0: A1 of stream A. It issues at edge 4, and the fabric answers

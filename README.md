@@ -98,8 +98,6 @@ Open, and weaknesses of the closed design:
 - a TLP with Fmt 1xx (a prefix or a reserved format) is charged ceil(Length / 4) data credits by
   the RTL, the bench and the model, while the interface manual gives data credits only for
   TLPs with data (Fmt 010 and 011) and without data (Fmt 000 and 001). No test sends Fmt 1xx;
-- the model notes' AHEAD_ANY counterexample lets a TLP whose first beat shows a wrong beat count
-  claim a tag, which the RTL never does. The disagreement is in the Murphi model only;
 - the test of a CTRL write cut by `presetn` in its setup phase uses an APB requester that holds
   `apb_psel` to the next `pclk` edge. With the bench's usual requester, which drops `apb_psel`
   as `presetn` falls, the RTL before the mends passed it;
