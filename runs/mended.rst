@@ -108,10 +108,74 @@ of every pin that a stopped route names and tries up to ten times; m1 went on wi
 7ecc934. Its third route (from 22:56) ended two iterations at 40,180 and 20,591 violations and
 stopped on the second pin. The fourth, from 23:44 and slowed for 19 minutes by a CI run beside
 it, ended two at 46,253 and 26,681 and was at 60% of its third iteration (25,931 violations,
-no stop) when m1 was stopped by hand at 00:33 on 2026-12-27, unfinished. No ECO database of
-the mended RTL exists, so the ECO, the threshold-voltage swap, both rounds of the last sizing
-ECO, the GDS and ``make signoff`` are still to run.
+no stop) when m1 was stopped by hand at 00:33 on 2026-12-27, unfinished.
 
-Each stop costs the route from its start, so a reroute that keeps finding such pins late will not fit the time; removing, before the route, the wires of
-the nets on every pin next to a new or moved cell (the route script of the last sizing ECO
-does so for its neighbours) is the alternative, and was not tried here.
+The ECO with a whole reroute
+----------------------------
+
+From commit 8593dde the ECO, after its repair and incremental global route, removes the wires
+of every signal and clock net (68,424 nets) and routes the whole block again on the global
+routes, the second remedy that the sign-off command's notes on tool traps give ('signoff help
+closing', 'asap7, at 20,000 cells and more'). The repair is unchanged and gave the same summary
+lines as before (``eco_sizing_1`` to ``eco_design``, +30.2 ps on its estimate, 102 hold
+buffers, 1,799 nets on new, resized or moved cells). ``make -j 2 signoff`` began again at the ECO at 01:56 on
+2026-12-27 in m1's build folder, every earlier stage being up to date.
+
+The route met no pin without access point. It took 2 hours 19 minutes at 14 threads, 17
+iterations (53,797, 17,700, 15,562, 1,924, 615, 331, 250, 166, 154, 136, 82, 42, 35, 27, 26,
+26 and 0 violations), against 1 hour 48 minutes and ten for the detailed-route stage, and found
+no antenna violation; the stage took 9,261 s, with a peak resident set of 41.8 GB. With every
+wire new, the extracted database came out at -18.0 ps (run f3's ECO, which rerouted only its
+changed nets: -80.9 ps)::
+
+    eco extracted (swap_before): setup ss WNS -18.0 ps TNS -155.8 ps, hold ss 22.6 ps, hold ff 4.8 ps
+    swap round 1: 16 failing endpoints, 77 cells swapped, setup ss WNS 9.5 ps
+    swap round 2: 0 failing endpoints, 0 cells swapped, setup ss WNS 9.5 ps
+    vt_swap: 5 drivers of slew misses swapped, 4 pins over now
+    vt_swap: 82 cells moved to SL, 0 undone for hold at FF
+    swapped, extracted (sized_eco_before): setup ss WNS 14.4 ps TNS 0.0 ps, hold ss 22.6 ps, hold ff 4.8 ps
+
+The first round of the last sizing ECO then stopped after its sizing: the step that moves a
+buffer driving a slew miss looked its driver up in the database by the timer's name, and
+``findInst`` found no instance for a name with escaped brackets (``invalid command name
+"NULL"``). On run f3 every such driver was a buffer without brackets. From commit
+9bdcb37 the step converts the timer's instance with ``sta_to_db_inst``, as the tree stage does,
+and ``make -j 2 signoff`` began again at that round at 04:50.
+
+That round resized one buffer of the scan-enable tree (``place16190``, BUFx6f to BUFx8, moved
+0.11 um) for a pin at 320.8 ps, left one pin over the limit on its estimate
+(``u_tracker/place15620/A``, 321.2 ps, whose driver is not a buffer and was not moved) and
+rerouted 2 nets. Its route, 4 minutes in, stopped on a pin of an untouched register next to the
+resized buffer::
+
+    [ERROR DRT-1231] Pin u_tracker/age_q\[178\]$_SDFFE_PP0P_/SE does not have access point
+
+From commit 1fe80d1 the round's route treats such a pin as the ECO does: the named
+net gets its saved guides and non-default rule back, loses its wires and is routed again, up to
+ten times. ``make -j 2 signoff`` began again at that route at 05:15.
+
+Routed again, the round met such a pin twice more, each on the scan enable of a tracker register
+that it had not touched, and reopened each net::
+
+    attempt 1: u_tracker/age_q\[178\]$_SDFFE_PP0P_/SE, net16252, 4 minutes in
+    attempt 2: u_tracker/g_row\[10\].same_r\[25\]$_DFF_P_/SE, net16106, in the first iteration
+    attempt 3: u_tracker/g_row\[22\].order_r\[15\]$_DFF_P_/SE, net16118, in the second iteration
+
+The first iteration of each attempt ended with more violations than the last (attempt 3: 654,
+attempt 4: 1,065), where run f3's round ended its first at 75. The report after attempt 4's
+second iteration (819 violations, ``-drc_report_iter_step 1``) puts 526 of them on the tree's
+clock-gate output nets (``clknet_0_u_tracker/g_row[N].row_clk`` and ``matrix_clk``), 353 of
+those against the VDD or VSS rails on M1 and M2, and 315 on the reopened scan-enable nets and
+the round's two changed nets (``net16189`` and ``net24563``, the resized buffer's). Those clock
+nets' wires are the first ECO's, which its route had left without violation; run f3's came
+from its detailed-route stage. Whether these clock nets were among the nets that the round
+routes again or among those it keeps without their rule was not read out.
+
+Read out afterwards from the round's placed database with the route script's own selection,
+the nets that keep their guides (1,538) include 131 clock nets, 39 of them with the tree's
+non-default rule: every clock-gate output net named in the report above is among them. The
+changed scan-enable net has a pin at many tracker registers, and their clock nets lie within
+the 1 um reach. Attempt 4's iterations ended at 1,065, 819, 817 and 647 violations, and it was
+stopped by hand at 06:28. From commit 095b9f1 such a neighbour keeps its wire (its rule
+dropped, as for every kept net), and a net reopened after a stop gets its rule back only after
+the route. ``make -j 2 signoff`` began again at the round's route at 06:28.

@@ -22,20 +22,26 @@ test for each, which fails on the RTL before the mends and passes on the present
 `make signoff` at b0bc50c ended **SIGNOFF PASS** (28 passed), and the release build r1 rebuilt
 its databases byte for byte from an empty build folder and passed `make signoff` again (runs/release.rst).
 It does not sign off the present RTL. The layout of the mended RTL, run m1 (runs/mended.rst),
-runs the same flow from an empty build folder at c87d31d. It routed with no violation (-181.1
-ps extracted, run f3 -168.1 ps), and its first ECO then repaired to +30.2 ps on its estimate,
-but the ECO's reroute stopped three times on pins of untouched tracker registers that had lost
-their access points (DRT-1231). The ECO now removes those nets' wires and routes again
-(`flow/eco.tcl`, commit c749beb). m1 was stopped in its fourth route, so the ECO and every
-stage after it are still to run on the mended RTL. Its sign-off is **open**, and release 1.0
-has not been made.
+runs the same flow from an empty build folder at c87d31d, with three changes made on the way.
+The first ECO now routes the whole block again after its repair (`flow/eco.tcl`, commit
+8593dde), since routing only its changed nets among the old wires stopped three times on pins
+of untouched registers that had lost their access points (DRT-1231); the last sizing ECO looks
+a slew driver up with `sta_to_db_inst` (9bdcb37); and its route gives a net whose pin lost its
+access point its guides back and routes it again (1fe80d1). Run f3's databases come from the
+flow at b0bc50c, whose first ECO routed only the nets it changed. m1's first ECO routed with
+no violation and extracted at -18.0 ps (run f3's: -80.9 ps); after the threshold-voltage swap
+it is at +14.4 ps, hold +22.6 ps at SS and +4.8 ps at FF. The first round of the last sizing
+ECO resized one buffer, and its route has stopped M1_SIZED_STOPS times on DRT-1231, each time on the scan
+enable of a tracker register that the ECO did not touch, and was M1_SIZED_STATE. The second round, the GDS and `make signoff`
+of the mended RTL are still to run, so its sign-off is **open**, and release 1.0 has not been
+made.
 
 The outline is fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow ends
 with two rounds of a last sizing ECO that reroute only the nets they change
 (`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`, `flow/final_eco_route.tcl`). Three shorter
 flows were tried (runs/closure.rst) and none reached a clean routed database, so `make signoff`
-keeps the b0bc50c flow (with the ECO reroute's retry of c749beb), whose rebuild from an empty build folder takes about 7 hours 15
-minutes. That time, the 41.2 GB peak of its first ECO's reroute and the thin margins of run f3
+keeps the b0bc50c flow with m1's three changes, whose rebuild from an empty build folder took
+about 7 hours 15 minutes on run r1. That time, the 41.2 GB peak of its first ECO's reroute and the thin margins of run f3
 stand in `signoff/pending` under project keys. The hand-off views stand alone and have their
 own check (`make handoff-check`, runs/handoff.rst), which `make signoff` runs after the
 sign-off command.
@@ -51,6 +57,7 @@ RTL (function checks at 26df101).
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 800 MHz (1.25 ns) at SS | placed +61.2 ps; after the tree +18.9 ps; global route +1.3 ps; routed -168.1 ps; after the ECO -80.9 ps (whole run of a3a1bf2); after the threshold-voltage swap -19.9 ps (whole run of f4fa652); after the last sizing ECO **+2.9 ps**, sign-off's whole run | f3 |
+| core clock, mended RTL | 800 MHz (1.25 ns) at SS | placed +36.9 ps; after the tree +1.4 ps; global route +0.7 ps; routed -181.1 ps; after the ECO's whole reroute -18.0 ps; after the threshold-voltage swap +14.4 ps (the flow's own timing, extracted); sign-off open | m1 |
 | hold at SS and FF | met | met: +22.1 ps at SS, +3.5 ps at FF; sign-off's hold items pass | f3 |
 | TT and FF setup | met | met: +133.8 ps at TT, +184.0 ps at FF (sign-off's slack items) | f3 |
 | idle issue latency | at most 12 cycles | 9 cycles | bench, workload |
@@ -90,11 +97,13 @@ three rows under project keys, none of them a sign-off check: the rebuild time, 
 peak memory and the margins, each with its figure.
 
 Open, and weaknesses of the closed design:
-- the layout of the present RTL (run m1) and its `make signoff`: m1 was stopped in its first
-  ECO's fourth route, and no database of the mended RTL has been signed off. Each stop on a pin
-  without access point costs the reroute from its start (7 to 43 minutes in on m1), and whether
-  the retry converges is untried; removing before the route the wires of every net on a pin
-  next to a new or moved cell is the alternative (runs/mended.rst);
+- the layout of the present RTL (run m1) and its `make signoff`. m1 is closed through the
+  threshold-voltage swap (+14.4 ps at SS, hold +4.8 ps at FF, extracted); the last sizing ECO's
+  route keeps meeting pins without access point on scan-enable nets that it did not change,
+  one more each time it routes again, and each stop costs 5 to 15 minutes
+  (runs/mended.rst). No database of the mended RTL has been signed off;
+- the first ECO's whole reroute takes 2 hours 19 minutes and 17 iterations at 14 threads,
+  against 1 hour 48 minutes and ten for the detailed-route stage, and peaks at 41.8 GB;
 - a TLP with Fmt 1xx (a prefix or a reserved format) is charged ceil(Length / 4) data credits by
   the RTL, the bench and the model, while the interface manual gives data credits only for
   TLPs with data (Fmt 010 and 011) and without data (Fmt 000 and 001). No test sends Fmt 1xx;

@@ -59,3 +59,6 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | m1 | c87d31d, flow b0bc50c | detailed route (ten iterations to 0 violations), fill, extraction; first ECO under way | -181.1 | -17.99 | -7.7 (FF) | | 0 | 10,665 | [mended.rst](mended.rst) |
 | m1 | c87d31d, flow b0bc50c | first ECO: sizing and repair to +30.2 ps on its estimate, 1,799 nets rerouted; the reroute stopped on DRT-1231 after 7 minutes; stage run again from commit 7ecc934 | | | | | | | [mended.rst](mended.rst) |
 | m1 | c87d31d, flow c749beb for the ECO | first ECO again: its reroute stopped on DRT-1231 twice more (two pins at 43 minutes, then the second of them); the fourth route was at 60% of its third iteration (25,931 violations) when m1 was stopped by hand, unfinished | | | | | | | [mended.rst](mended.rst) |
+| m1 | c87d31d, flow 8593dde for the ECO | first ECO with a whole reroute (every wire removed, 17 iterations to 0 violations in 2 h 19 min, 41.8 GB peak), extracted | -18.0 | -0.16 | +4.8 (FF) | | 0 | 10,719 | [mended.rst](mended.rst) |
+| m1 | c87d31d, flow 8593dde | threshold-voltage swap (82 cells to SL), extracted | +14.4 | 0 | +4.8 (FF) | | | 10,719 | [mended.rst](mended.rst) |
+| m1 | c87d31d, flow 8593dde | last sizing ECO, first round: one buffer resized, 2 nets rerouted; stopped on `findInst` of an escaped name before its route (mended in 9bdcb37), then in its route on DRT-1231 (retry added in 1fe80d1) | | | | | | 10,719 | [mended.rst](mended.rst) |
