@@ -151,6 +151,14 @@ if {[dict size $touched] > 0} {
     }
     puts "$eco_out route: attempt $attempt stopped, $reopened nets routed again, routing again"
   }
+  # the router stops at its iteration limit without an error, so violations left fail the stage
+  # (run m1's first round saved a database with 256 of them)
+  set drc_stream [open $stages/reports/${eco_out}_route_drc.rpt]
+  set left [regexp -all {violation type:} [read $drc_stream]]
+  close $drc_stream
+  if {$left > 0} {
+    error "$eco_out route: $left violations left after the route"
+  }
 } else {
   puts "$eco_out route: no net changed, nothing routed"
 }

@@ -179,3 +179,22 @@ the 1 um reach. Attempt 4's iterations ended at 1,065, 819, 817 and 647 violatio
 stopped by hand at 06:28. From commit 095b9f1 such a neighbour keeps its wire (its rule
 dropped, as for every kept net), and a net reopened after a stop gets its rule back only after
 the route. ``make -j 2 signoff`` began again at the round's route at 06:28.
+
+With that change the route met the same three pins in the same order, and attempt 3's first
+iteration ended at 268 violations (654 before). Attempt 4 met no such pin: its iterations ended
+at 512, 276, 276, 257 and then 256 in each of the remaining 61, the later ones taking no
+processor time, so the route ended at its iteration limit (65 iterations) after 18 minutes with 256
+violations (129 shorts, 64 end-of-line keep-outs, 30 rechecks, 16 metal spacings and others,
+on M2 to M5). Every one of the most frequent nets is rerouted: the changed ``net16189`` (94)
+and ``net24563`` (63) and the reopened ``net16252`` (66) and ``net16106`` (33), against kept
+wires of tracker nets. The router raises no error at its limit, so the stage saved that
+database, the extraction ran and the second round began on it; ``make`` was stopped there at
+07:18. From commit FIXCOMMIT the round's route fails when its violation report is not empty
+(seen to fail on this report with 256 and to pass on the first ECO's empty one). The first
+ECO's and the detailed-route stage's scripts have no such test yet; both of their routes on m1
+ended at 0 violations.
+
+So m1 stands at the threshold-voltage swap: no clean database of the last sizing ECO, no GDS
+and no ``make signoff`` of the mended RTL. The next remedy, untried, is to give the scan-enable
+nets around the changed one their guides before the route (or to reroute all of them), since
+every stop and every violation left was on such a net or beside it.

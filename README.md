@@ -22,25 +22,28 @@ test for each, which fails on the RTL before the mends and passes on the present
 `make signoff` at b0bc50c ended **SIGNOFF PASS** (28 passed), and the release build r1 rebuilt
 its databases byte for byte from an empty build folder and passed `make signoff` again (runs/release.rst).
 It does not sign off the present RTL. The layout of the mended RTL, run m1 (runs/mended.rst),
-runs the same flow from an empty build folder at c87d31d, with three changes made on the way.
+runs the same flow from an empty build folder at c87d31d, with four changes made on the way.
 The first ECO now routes the whole block again after its repair (`flow/eco.tcl`, commit
 8593dde), since routing only its changed nets among the old wires stopped three times on pins
-of untouched registers that had lost their access points (DRT-1231); the last sizing ECO looks
-a slew driver up with `sta_to_db_inst` (9bdcb37); and its route gives a net whose pin lost its
-access point its guides back and routes it again (1fe80d1). Run f3's databases come from the
-flow at b0bc50c, whose first ECO routed only the nets it changed. m1's first ECO routed with
-no violation and extracted at -18.0 ps (run f3's: -80.9 ps); after the threshold-voltage swap
-it is at +14.4 ps, hold +22.6 ps at SS and +4.8 ps at FF. The first round of the last sizing
-ECO resized one buffer, and its route has stopped M1_SIZED_STOPS times on DRT-1231, each time on the scan
-enable of a tracker register that the ECO did not touch, and was M1_SIZED_STATE. The second round, the GDS and `make signoff`
-of the mended RTL are still to run, so its sign-off is **open**, and release 1.0 has not been
-made.
+of untouched registers that had lost their access points (DRT-1231). In the last sizing ECO, a
+slew driver is looked up with `sta_to_db_inst` (9bdcb37); its route gives a net whose pin lost
+its access point its guides back and routes it again (1fe80d1); and a neighbour net that
+carries the clock tree's non-default rule keeps its wire (095b9f1). Run f3's databases come
+from the flow at b0bc50c, whose first ECO routed only the nets it changed. m1's first ECO
+routed with no violation and extracted at -18.0 ps (run f3's: -80.9 ps); after the threshold-
+voltage swap it is at +14.4 ps, hold +22.6 ps at SS and +4.8 ps at FF. The first round of the
+last sizing ECO resized one buffer of the scan-enable tree, and its route keeps stopping on
+DRT-1231 at the scan enables of tracker registers that the round did not touch, one more with
+each attempt. Once it met no more, it ended at its iteration limit with 256 violations on those
+nets, and from FIXCOMMIT such a route fails the stage. The second round, the GDS and `make
+signoff` of the mended RTL are still to run, so its sign-off is **open**, and release 1.0 has
+not been made.
 
 The outline is fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow ends
 with two rounds of a last sizing ECO that reroute only the nets they change
 (`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`, `flow/final_eco_route.tcl`). Three shorter
 flows were tried (runs/closure.rst) and none reached a clean routed database, so `make signoff`
-keeps the b0bc50c flow with m1's three changes, whose rebuild from an empty build folder took
+keeps the b0bc50c flow with m1's four changes, whose rebuild from an empty build folder took
 about 7 hours 15 minutes on run r1. That time, the 41.2 GB peak of its first ECO's reroute and the thin margins of run f3
 stand in `signoff/pending` under project keys. The hand-off views stand alone and have their
 own check (`make handoff-check`, runs/handoff.rst), which `make signoff` runs after the
@@ -98,9 +101,11 @@ peak memory and the margins, each with its figure.
 
 Open, and weaknesses of the closed design:
 - the layout of the present RTL (run m1) and its `make signoff`. m1 is closed through the
-  threshold-voltage swap (+14.4 ps at SS, hold +4.8 ps at FF, extracted); the last sizing ECO's
-  route keeps meeting pins without access point on scan-enable nets that it did not change,
-  one more each time it routes again, and each stop costs 5 to 15 minutes
+  threshold-voltage swap (+14.4 ps at SS, hold +4.8 ps at FF, extracted). The last sizing ECO's
+  first round changed two nets of the scan-enable tree, and its route stops on DRT-1231 at scan
+  enables of tracker registers that it did not change, one more with each attempt (5 to 15
+  minutes each); why those pins lose their access point was not found. Giving every scan-enable
+  net near the changed one its guides before the route is the next remedy, untried
   (runs/mended.rst). No database of the mended RTL has been signed off;
 - the first ECO's whole reroute takes 2 hours 19 minutes and 17 iterations at 14 threads,
   against 1 hour 48 minutes and ten for the detailed-route stage, and peaks at 41.8 GB;
