@@ -189,7 +189,7 @@ on M2 to M5). Every one of the most frequent nets is rerouted: the changed ``net
 and ``net24563`` (63) and the reopened ``net16252`` (66) and ``net16106`` (33), against kept
 wires of tracker nets. The router raises no error at its limit, so the stage saved that
 database, the extraction ran and the second round began on it; ``make`` was stopped there at
-07:18. From commit FIXCOMMIT the round's route fails when its violation report is not empty
+07:18. From commit 031ac97 the round's route fails when its violation report is not empty
 (seen to fail on this report with 256 and to pass on the first ECO's empty one). The first
 ECO's and the detailed-route stage's scripts have no such test yet; both of their routes on m1
 ended at 0 violations.

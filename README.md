@@ -35,7 +35,7 @@ voltage swap it is at +14.4 ps, hold +22.6 ps at SS and +4.8 ps at FF. The first
 last sizing ECO resized one buffer of the scan-enable tree, and its route keeps stopping on
 DRT-1231 at the scan enables of tracker registers that the round did not touch, one more with
 each attempt. Once it met no more, it ended at its iteration limit with 256 violations on those
-nets, and from FIXCOMMIT such a route fails the stage. The second round, the GDS and `make
+nets, and from 031ac97 such a route fails the stage. The second round, the GDS and `make
 signoff` of the mended RTL are still to run, so its sign-off is **open**, and release 1.0 has
 not been made.
 
