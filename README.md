@@ -60,7 +60,7 @@ RTL (function checks at 26df101).
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 800 MHz (1.25 ns) at SS | placed +61.2 ps; after the tree +18.9 ps; global route +1.3 ps; routed -168.1 ps; after the ECO -80.9 ps (whole run of a3a1bf2); after the threshold-voltage swap -19.9 ps (whole run of f4fa652); after the last sizing ECO **+2.9 ps**, sign-off's whole run | f3 |
-| core clock, mended RTL | 800 MHz (1.25 ns) at SS | placed +36.9 ps; after the tree +1.4 ps; global route +0.7 ps; routed -181.1 ps; after the ECO's whole reroute -18.0 ps; after the threshold-voltage swap +14.4 ps (the flow's own timing, extracted); sign-off open | m1 |
+| core clock, mended RTL | 800 MHz (1.25 ns) at SS | placed +36.9 ps; after the tree +1.4 ps; global route +0.7 ps; routed -181.1 ps; after the ECO's whole reroute -18.0 ps; after the threshold-voltage swap +14.4 ps (the flow's own timing, extracted); sign-off open | m1, flow 8593dde |
 | hold at SS and FF | met | met: +22.1 ps at SS, +3.5 ps at FF; sign-off's hold items pass | f3 |
 | TT and FF setup | met | met: +133.8 ps at TT, +184.0 ps at FF (sign-off's slack items) | f3 |
 | idle issue latency | at most 12 cycles | 9 cycles | bench, workload |
@@ -109,6 +109,9 @@ Open, and weaknesses of the closed design:
   (runs/mended.rst). No database of the mended RTL has been signed off;
 - the first ECO's whole reroute takes 2 hours 19 minutes and 17 iterations at 14 threads,
   against 1 hour 48 minutes and ten for the detailed-route stage, and peaks at 41.8 GB;
+- the detailed-route stage and the first ECO do not yet fail on violations that their route
+  leaves at its iteration limit (the last sizing ECO's route does from 031ac97); on m1 both
+  ended at 0 violations;
 - a TLP with Fmt 1xx (a prefix or a reserved format) is charged ceil(Length / 4) data credits by
   the RTL, the bench and the model, while the interface manual gives data credits only for
   TLPs with data (Fmt 010 and 011) and without data (Fmt 000 and 001). No test sends Fmt 1xx;

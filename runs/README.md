@@ -62,3 +62,4 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | m1 | c87d31d, flow 8593dde for the ECO | first ECO with a whole reroute (every wire removed, 17 iterations to 0 violations in 2 h 19 min, 41.8 GB peak), extracted | -18.0 | -0.16 | +4.8 (FF) | | 0 | 10,719 | [mended.rst](mended.rst) |
 | m1 | c87d31d, flow 8593dde | threshold-voltage swap (82 cells to SL), extracted | +14.4 | 0 | +4.8 (FF) | | | 10,719 | [mended.rst](mended.rst) |
 | m1 | c87d31d, flow 8593dde | last sizing ECO, first round: one buffer resized, 2 nets rerouted; stopped on `findInst` of an escaped name before its route (mended in 9bdcb37), then in its route on DRT-1231 (retry added in 1fe80d1) | | | | | | 10,719 | [mended.rst](mended.rst) |
+| m1 | c87d31d, flow 095b9f1 | the same round's route with the retry and the tree's clock nets kept: three stops on DRT-1231, then 65 iterations ending at 256 violations on the rerouted scan-enable nets; the stage did not fail (test added in 031ac97), stopped by hand in the second round | | | | | 256 | 10,719 | [mended.rst](mended.rst) |
