@@ -30,14 +30,14 @@ slew driver is looked up with `sta_to_db_inst` (9bdcb37); its route gives a net 
 its access point its guides back and routes it again (1fe80d1); and a neighbour net that
 carries the clock tree's non-default rule keeps its wire (095b9f1). Run f3's databases come
 from the flow at b0bc50c, whose first ECO routed only the nets it changed. m1's first ECO
-routed with no violation and extracted at -18.0 ps (run f3's: -80.9 ps); after the threshold-
-voltage swap it is at +14.4 ps, hold +22.6 ps at SS and +4.8 ps at FF. The first round of the
-last sizing ECO resized one buffer of the scan-enable tree, and its route keeps stopping on
-DRT-1231 at the scan enables of tracker registers that the round did not touch, one more with
-each attempt. Once it met no more, it ended at its iteration limit with 256 violations on those
-nets, and from 031ac97 such a route fails the stage. The second round, the GDS and `make
-signoff` of the mended RTL are still to run, so its sign-off is **open**, and release 1.0 has
-not been made.
+routed with no violation and extracted at -18.0 ps (run f3's: -80.9 ps); after the
+threshold-voltage swap it is at +14.4 ps, hold +22.6 ps at SS and +4.8 ps at FF. The first
+round of the last sizing ECO resized one buffer of the scan-enable tree, and its route keeps
+stopping on DRT-1231 at the scan enables of tracker registers that the round did not touch, one
+more with each attempt. Once it met no more, it ended at its iteration limit with 256
+violations on those nets, and from 031ac97 such a route fails the stage. The second round, the
+GDS and `make signoff` of the mended RTL are still to run, so its sign-off is **open**, and
+release 1.0 has not been made.
 
 The outline is fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow ends
 with two rounds of a last sizing ECO that reroute only the nets they change
