@@ -145,8 +145,8 @@ and ``make -j 2 signoff`` began again at that round at 04:50.
 That round resized one buffer of the scan-enable tree (``place16190``, BUFx6f to BUFx8, moved
 0.11 um) for a pin at 320.8 ps, left one pin over the limit on its estimate
 (``u_tracker/place15620/A``, 321.2 ps, whose driver is not a buffer and was not moved) and
-rerouted 2 nets. Its route, 4 minutes in, stopped on a pin of an untouched register next to the
-resized buffer::
+rerouted 2 nets. Its route, 4 minutes in, stopped on a pin of a register that the round had
+not touched::
 
     [ERROR DRT-1231] Pin u_tracker/age_q\[178\]$_SDFFE_PP0P_/SE does not have access point
 
@@ -190,7 +190,8 @@ and ``net24563`` (63) and the reopened ``net16252`` (66) and ``net16106`` (33), 
 wires of tracker nets. The router raises no error at its limit, so the stage saved that
 database, the extraction ran and the second round began on it; ``make`` was stopped there at
 07:18. From commit 031ac97 the round's route fails when its violation report is not empty
-(seen to fail on this report with 256 and to pass on the first ECO's empty one). The first
+(its test, run by itself, fails on this report with 256 and passes on the first ECO's empty
+one). The first
 ECO's and the detailed-route stage's scripts have no such test yet; both of their routes on m1
 ended at 0 violations.
 
