@@ -71,6 +71,8 @@ proc size_slew_drivers {report target_ps} {
   return [list [llength $misses] [dict size $resized]]
 }
 
+set count [swap_slew_vt $stages/reports/${eco_out}_eco_slew_vt.txt $final_setup_margin]
+puts "$eco_out eco: $count cells swapped to another threshold voltage for slew"
 for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
   lassign [size_slew_drivers $stages/reports/${eco_out}_eco_slew_$round.txt $final_slew_target] over count
   puts "$eco_out eco: slew round $round, $over pins over, $count drivers resized"

@@ -139,3 +139,92 @@ proc finish_round {before} {
   close $stream
   save_stage ${eco_out}_placed
 }
+
+# Slew by threshold-voltage swaps, which keep every footprint and wire, before any cell is
+# resized: the driver of a miss takes the SL cell of its footprint, and each load on the net
+# takes the cell of its footprint (L, R or SL) whose pin has the least capacitance at either
+# corner, kept only where the worst setup slack at the cell's pins stays at the margin or
+# does not fall. On the swapped database of run m1, an RVT flip-flop drove one miss, and the
+# other three lay on one scan-enable net of 52 LVT loads whose RVT pins are 3% smaller;
+# resizing its buffer instead rerouted that net among the kept wires and did not converge.
+# Returns the number of cells swapped; the extracted wires are read again.
+proc pin_capacitance {lib_cell port} {
+  set capacitance 0.0
+  foreach pin [get_lib_pins -quiet */$lib_cell/$port] {
+    set capacitance [expr {max($capacitance, [get_property $pin capacitance])}]
+  }
+  return $capacitance
+}
+
+proc cell_setup_slack {cell_name} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [get_cells $cell_name]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc swap_slew_vt {report margin} {
+  set swapped {}
+  set nets_done {}
+  foreach miss [slew_misses $report] {
+    set pin [miss_pin [lindex $miss 0]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[dict exists $nets_done [get_full_name $net]]} {
+      continue
+    }
+    dict set nets_done [get_full_name $net] 1
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell_name [get_full_name [get_cells -of_objects $driver]]
+      set lib [get_property [get_cells $cell_name] ref_name]
+      set fast [regsub {_ASAP7_75t_(L|R)$} $lib _ASAP7_75t_SL]
+      if {$fast ne $lib && ![dict exists $swapped $cell_name] && [llength [get_lib_cells -quiet */$fast]] > 0} {
+        replace_cell $cell_name $fast
+        dict set swapped $cell_name $fast
+        puts "$::eco_out eco: driver $cell_name $lib -> $fast for [lindex $miss 0]"
+      }
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell_name [get_full_name [get_cells -of_objects $load]]
+      set lib [get_property [get_cells $cell_name] ref_name]
+      if {[dict exists $swapped $cell_name] || ![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $lib -> base]} {
+        continue
+      }
+      set port [get_property $load lib_pin_name]
+      set best $lib
+      set best_capacitance [pin_capacitance $lib $port]
+      foreach vt {L R SL} {
+        set candidate ${base}_ASAP7_75t_$vt
+        if {[llength [get_lib_cells -quiet */$candidate]] == 0} {
+          continue
+        }
+        set capacitance [pin_capacitance $candidate $port]
+        if {$capacitance < $best_capacitance} {
+          set best $candidate
+          set best_capacitance $capacitance
+        }
+      }
+      if {$best eq $lib} {
+        continue
+      }
+      set slack_before [cell_setup_slack $cell_name]
+      replace_cell $cell_name $best
+      set slack_after [cell_setup_slack $cell_name]
+      if {$slack_after < $margin && $slack_after < $slack_before} {
+        replace_cell $cell_name $lib
+        puts [format "$::eco_out eco: load %s stays %s, as %s its slack falls to %.1f ps" $cell_name $lib $best $slack_after]
+        continue
+      }
+      dict set swapped $cell_name $best
+      puts "$::eco_out eco: load $cell_name $lib -> $best for [lindex $miss 0]"
+    }
+  }
+  read_extracted_wires
+  return [dict size $swapped]
+}

@@ -3,10 +3,10 @@ source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] final_eco_procs.tcl]
 
 # A round on the extracted wires of the first, for the slew misses that its rerouted nets
-# left. Each driver tries the SL cells of its family in order of drive and keeps the first
-# whose slew at every load of the net is within the target on those wires. No cell moves,
-# because a buffer moved towards its loads by the first round's rule left them on a longer
-# wire in an earlier try.
+# left. After the threshold-voltage swaps (swap_slew_vt), each driver of a miss left tries the
+# SL cells of its family in order of drive and keeps the first whose slew at every load of
+# the net is within the target on those wires. No cell moves, because a buffer moved towards
+# its loads by the first round's rule left them on a longer wire in an earlier try.
 set slew_target 290.0
 set setup_margin 10
 set hold_margin 0
@@ -39,8 +39,10 @@ proc larger_drives {lib} {
   return [lsort -integer -index 0 [lsort -unique -index 1 $candidates]]
 }
 
+set count [swap_slew_vt $stages/reports/${eco_out}_eco_slew_before.txt $setup_margin]
+puts "$eco_out eco: $count cells swapped to another threshold voltage for slew"
 set resized {}
-foreach miss [slew_misses $stages/reports/${eco_out}_eco_slew_before.txt] {
+foreach miss [slew_misses $stages/reports/${eco_out}_eco_slew_sized.txt] {
   lassign $miss name limit slew
   set pin [miss_pin $name]
   if {$pin eq ""} {
