@@ -13,6 +13,9 @@ set block [ord::get_db_block]
 report_stage ${eco_out}_eco_before
 report_check_types -max_slew -violators > $stages/reports/${eco_out}_eco_slew_before.txt
 set before [routed_cells]
+set wired [wired_nets]
+set count [swap_slew_vt $stages/reports/${eco_out}_eco_slew_vt.txt $final_setup_margin]
+puts "$eco_out eco: $count cells swapped to another threshold voltage for slew"
 start_incremental_route
 
 # setup by sizing alone; a resized cell keeps its pin and net names, so its nets take their
@@ -71,8 +74,6 @@ proc size_slew_drivers {report target_ps} {
   return [list [llength $misses] [dict size $resized]]
 }
 
-set count [swap_slew_vt $stages/reports/${eco_out}_eco_slew_vt.txt $final_setup_margin]
-puts "$eco_out eco: $count cells swapped to another threshold voltage for slew"
 for {set round 1} {$round <= $final_sizing_rounds} {incr round} {
   lassign [size_slew_drivers $stages/reports/${eco_out}_eco_slew_$round.txt $final_slew_target] over count
   puts "$eco_out eco: slew round $round, $over pins over, $count drivers resized"
@@ -129,4 +130,4 @@ foreach miss [slew_misses $stages/reports/${eco_out}_eco_slew_estimated.txt] {
   }
 }
 legalize_changed $before $moved
-finish_round $before
+finish_round $before $wired

@@ -34,6 +34,21 @@ proc routed_cells {} {
   return $cells
 }
 
+# signal nets that have wires as routed
+proc wired_nets {} {
+  set wired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      dict set wired [$net getName] 1
+    }
+  }
+  return $wired
+}
+
+# A cell swapped to another cell of its footprint after this (by replace_cell or by
+# repair_timing) loses the wires of all its nets at the incremental global route's end, so
+# such swaps come before it (swap_slew_vt) and finish_round routes again every net that has
+# lost its wire
 proc start_incremental_route {} {
   global min_routing_layer max_routing_layer min_clock_layer route_adjustments
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -104,9 +119,11 @@ proc legalize_changed {before moved} {
   puts [format "$::eco_out eco: largest move of a routed cell %.2f um (%s)" $largest $largest_name]
 }
 
-# the nets of changed cells lose their wires and take new guides; every other net keeps its
-# guides in the database, and the route stage reads the list
-proc finish_round {before} {
+# the nets of changed cells lose their wires and take new guides, as do the nets that lost
+# their wires in the round (on run m1's swapped database, the 162 nets of 52 cells swapped
+# within the incremental route, left open when the list held no net); every other net keeps
+# its guides in the database, and the route stage reads the list
+proc finish_round {before wired} {
   global stages eco_out
   set touched {}
   set changed 0
@@ -124,13 +141,20 @@ proc finish_round {before} {
       }
     }
   }
-  puts "$eco_out eco: $changed cells new, resized to another footprint or moved, [dict size $touched] nets routed again"
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental -allow_congestion -congestion_report_file $stages/reports/congestion_${eco_out}_eco.rpt
+  set lost 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $wired [$net getName]] && [$net getWire] eq "NULL" && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr lost
+    }
+  }
+  puts "$eco_out eco: $changed cells new, resized to another footprint or moved, $lost other nets without their wires, [dict size $touched] nets routed again"
 
   set stream [open $stages/${eco_out}_nets.txt w]
   foreach name [lsort [dict keys $touched]] {

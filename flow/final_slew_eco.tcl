@@ -14,6 +14,9 @@ set hold_margin 0
 read_extracted
 report_stage ${eco_out}_eco_before
 set before [routed_cells]
+set wired [wired_nets]
+set count [swap_slew_vt $stages/reports/${eco_out}_eco_slew_before.txt $setup_margin]
+puts "$eco_out eco: $count cells swapped to another threshold voltage for slew"
 start_incremental_route
 
 proc worst_load_slew {net} {
@@ -39,8 +42,6 @@ proc larger_drives {lib} {
   return [lsort -integer -index 0 [lsort -unique -index 1 $candidates]]
 }
 
-set count [swap_slew_vt $stages/reports/${eco_out}_eco_slew_before.txt $setup_margin]
-puts "$eco_out eco: $count cells swapped to another threshold voltage for slew"
 set resized {}
 foreach miss [slew_misses $stages/reports/${eco_out}_eco_slew_sized.txt] {
   lassign $miss name limit slew
@@ -96,4 +97,4 @@ set left [slew_misses $stages/reports/${eco_out}_eco_slew_estimated.txt]
 puts "$eco_out eco: [llength $left] slew misses left on the estimate"
 
 legalize_changed $before {}
-finish_round $before
+finish_round $before $wired
