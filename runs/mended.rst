@@ -195,7 +195,87 @@ one). The first
 ECO's and the detailed-route stage's scripts have no such test yet; both of their routes on m1
 ended at 0 violations.
 
-So m1 stands at the threshold-voltage swap: no clean database of the last sizing ECO, no GDS
-and no ``make signoff`` of the mended RTL. The next remedy, untried, is to give the scan-enable
-nets around the changed one their guides before the route (or to reroute all of them), since
-every stop and every violation left was on such a net or beside it.
+So m1 then stood at the threshold-voltage swap, with no clean database of the last sizing ECO.
+
+The last sizing ECO by threshold-voltage swaps
+----------------------------------------------
+
+The swapped database's four slew misses were small (321.2, 320.8, 320.1 and 320.1 ps against
+the 320 ps limit at SS), and read out from it they fell into two nets::
+
+    u_tracker/place15620/A (321.2 ps): net older[1646], 5 loads, driven by u_tracker/age_q[341] (SDFHx2, RVT)
+    the other three: net16189, 52 loads (46 LVT scan flip-flops and clock gates), driven by place16190 (BUFx6f, SLVT)
+
+An RVT scan flip-flop's SE pin is 3% smaller than an LVT one's (1.023 against 1.053 fF at SS),
+and the driver of the first miss had an SLVT cell of its footprint. A trial on the swapped
+database, with the extracted parasitics of every net, cleared all four misses with no
+footprint changed: ``age_q[341]`` to SLVT took its miss to 252.6 ps, and the loads of
+net16189 to RVT took the other three to 314.5 ps at most, with setup (+14.4 ps) and hold
+(+4.8 ps) unchanged. Two loads whose slack would fall below the 10 ps margin (-24.9 and -15.2
+ps) keep their cells. From commit 6b84355 the round tries these swaps first (``swap_slew_vt``
+in ``flow/final_eco_procs.tcl``) and resizes a driver only for a miss that they leave. m1 was
+stopped at 07:18 in the second round of the earlier flow; ``make -j 2 signoff`` began again at
+the first round at 08:17.
+
+The round swapped 52 cells, resized none and listed no net, so its route routed nothing. The
+extracted database then read hold -11.1 ps at SS and -4.0 ps at FF (+22.6 and +4.8 before),
+and 162 nets had no parasitics: a cell swapped to another cell of its footprint while the
+incremental global route is open loses the wires of all its nets when that route ends. A trial
+showed it on one flip-flop: swapped before ``global_route -start_incremental`` its nets kept
+their wires, swapped after it its scan-enable, output and clock nets lost them. The round's
+list names only the nets of moved or resized cells, so the 162 nets were left open, and the
+second round's route, given those nets and two of its own, stopped on DRT-1231 at
+``age_q[178]/SE`` as before. ``make`` was stopped at 08:45. From commit ffbb707 the swaps come
+before the incremental route begins, and each round also routes again every net that lost its
+wire in it (a trial with one flip-flop swapped inside the route listed its five nets, the
+clock leaf among them). ``make -j 2 signoff`` began again at the first round at 08:54.
+
+The round swapped the same 52 cells (``sized_eco``, 915 s), resized none and listed no net,
+and the route routed nothing (31 s). The extracted database's parasitics equal the swapped
+database's net for net (70,228 nets), and it read setup +14.4 ps, hold +22.6 ps at SS and +4.8
+ps at FF. The second round (318 s) found no slew miss and no setup or hold miss on the
+extracted wires, and changed nothing::
+
+    sized eco: 52 cells swapped to another threshold voltage for slew
+    sized eco: 0 cells new, resized to another footprint or moved, 0 other nets without their wires, 0 nets routed again
+    final_eco_before: setup ss WNS 14.4 ps TNS 0.0 ps, hold ss 22.6 ps, hold ff 4.8 ps
+    final eco: 0 cells new, resized to another footprint or moved, 0 other nets without their wires, 0 nets routed again
+
+So the final database's wires are the first ECO's whole reroute, unchanged since: no net was
+routed after it.
+
+Sign-off
+--------
+
+The GDS (13 s) and the final extraction followed, and the sign-off run of ``make signoff``
+(``signoff run signoff/doris_ido.toml --record``, 8 threads) began at about 09:18 and ended at
+09:39 with **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record). Its figures, recorded in ``runs/signoff.csv``:
+
+- setup at SS +14.4 ps (func), TT +142.3 ps, FF +187.7 ps; hold +22.6 ps at SS, +14.4 ps at TT,
+  +4.8 ps at FF; shift mode setup +4.427 ns at SS;
+- slew: 0 pins over, worst ``u_tracker/_37845_/B`` 318.9 ps at SS, 313.2 ps at TT, 319.8 ps
+  at FF (limit 320 ps); capacitance worst 17.85 fF against 23.04;
+- clocks: port-register skew 29.6 ps at SS on core_clk (at most 62.5), 1.8 ps on apb_clk;
+  clock-pin slew 58.2 ps at TT (at most 60);
+- routing: 0 violations, shorts or opens, nothing above M7; wire length 1.021 m, 1,039,466
+  vias; LVS's own tracing: 0 shorts, 0 of 70,291 nets open;
+- DRC: 258 rules, 0 violations on the 87 of 432 windows that the command samples, 63,594
+  markers in 16 rules that stock blocks break too, not judged;
+- static IR drop 2.54% on VDD and 2.22% on VSS (at most 3%); power 95.0 mW, 71.1 mW of it the
+  macros' stated power;
+- 69,031 placed cells, 10,516 um2 of cells, utilization 59.7%; 52,998 cells after synthesis,
+  48,568 of them logic;
+- function: coverage 100% of lines and 99.7% of branches; mutants 29 of 30 and 19 of 20
+  caught, with the same two survivors as at 26df101; bench, gate simulation, equivalence and
+  the RTL against the final netlist pass.
+
+The rest of ``make signoff`` passed on the same database (``make signoff: every step passed``,
+1 hour 4 minutes from the first round, 11.2 GB peak): the hand-off views and their check (42
+passed, 0 failed; Liberty clock-to-output at most 13.4 ps early, at FF), the floorplan and scan
+check (15 core chains of 874 to 875 flip-flops, one APB chain of 86), ``make final-checks``
+(utilization 59.7%, SLVT 14.9% of 69,031 cells: 26,739 LVT, 32,000 RVT, 10,292 SLVT), the scan
+shift simulation of the final netlist (16 chains, 3,629 cycles) and the four-state run (952 core
+and 118 APB edges, 24 writes, 0 errors). The picture ``runs/final_m1.png`` is this database's
+layout (``make layout-image``).
+

@@ -7,73 +7,68 @@ I/O fabric over AXI4, one 64-byte beat a cycle in each direction. It is one flat
 at 800 MHz: about 48,000 logic cells, a 45-entry write tracker with dependency and age
 matrices, and 14 SRAM macros, of which eight fakeram_256x128 form the 32 KB payload buffer.
 
-![final layout of run f3](runs/final_f3.png)
+![final layout of run m1](runs/final_m1.png)
 
-The picture is the final layout of run f3 after its ECOs (`make layout-image`): the payload
+The picture is the final layout of run m1 after its ECOs (`make layout-image`): the payload
 row on the north edge as four slices, the small macros on the south edge, the tracker over the
 south half and the aligner and skid registers in the east strip.
 
-The RTL at commit c87d31d mends four defects of the signed-off RTL: an APB access that
-`presetn` alone could run again, or let take effect from its cut setup phase; a SLOT_ERR clear
-that met an error response and lost the new error; row reads that met a row's first write and
-returned stale RAM content; and data credits charged to TLPs without data. The testbench has a
-test for each, which fails on the RTL before the mends and passes on the present one (commit
-26df101). The layout signed off so far, run f3, is of that earlier RTL (frozen at 50ce51c):
-`make signoff` at b0bc50c ended **SIGNOFF PASS** (28 passed), and the release build r1 rebuilt
-its databases byte for byte from an empty build folder and passed `make signoff` again (runs/release.rst).
-It does not sign off the present RTL. The layout of the mended RTL, run m1 (runs/mended.rst),
-runs the same flow from an empty build folder at c87d31d, with four changes made on the way.
-The first ECO now routes the whole block again after its repair (`flow/eco.tcl`, commit
-8593dde), since routing only its changed nets among the old wires stopped three times on pins
-of untouched registers that had lost their access points (DRT-1231). In the last sizing ECO, a
-slew driver is looked up with `sta_to_db_inst` (9bdcb37); its route gives a net whose pin lost
-its access point its guides back and routes it again (1fe80d1); and a neighbour net that
-carries the clock tree's non-default rule keeps its wire (095b9f1). Run f3's databases come
-from the flow at b0bc50c, whose first ECO routed only the nets it changed. m1's first ECO
-routed with no violation and extracted at -18.0 ps (run f3's: -80.9 ps); after the
-threshold-voltage swap it is at +14.4 ps, hold +22.6 ps at SS and +4.8 ps at FF. The first
-round of the last sizing ECO resized one buffer of the scan-enable tree, and its route keeps
-stopping on DRT-1231 at the scan enables of tracker registers that the round did not touch, one
-more with each attempt. Once it met no more, it ended at its iteration limit with 256
-violations on those nets, and from 031ac97 such a route fails the stage. The second round, the
-GDS and `make signoff` of the mended RTL are still to run, so its sign-off is **open**, and
-release 1.0 has not been made.
+The RTL at commit c87d31d mends four defects of the RTL signed off before (frozen at 50ce51c):
+an APB access that `presetn` alone could run again, or let take effect from its cut setup
+phase; a SLOT_ERR clear that met an error response and lost the new error; row reads that met
+a row's first write and returned stale RAM content; and data credits charged to TLPs without
+data. The testbench has a test for each, which fails on the RTL before the mends and passes on
+the present one (commit 26df101). Run m1 (runs/mended.rst) laid the mended RTL out again from
+an empty build folder, and `make signoff` at commit ffbb707 on its build ended **SIGNOFF
+PASS** (28 passed), followed by the hand-off check and the project's own scripts. The figures
+below are of that build. m1 ran the flow of b0bc50c with these changes: the first ECO routes
+the whole block again after its repair (`flow/eco.tcl`, commit 8593dde), since routing only
+its changed nets among the old wires stopped three times on pins of untouched registers that
+had lost their access points (DRT-1231); the last sizing ECO looks a slew driver up with
+`sta_to_db_inst` (9bdcb37), mends slew misses first by threshold-voltage swaps that keep every
+wire (6b84355), makes those swaps before its incremental global route and routes again any net
+that loses its wire in a round (ffbb707); its route retries after DRT-1231 (1fe80d1), keeps the
+wires of neighbours with the tree's non-default rule (095b9f1) and fails on violations left
+(031ac97). On m1 the last sizing ECO swapped 52 cells and routed nothing, so the final wires
+are the first ECO's whole reroute. The earlier layout, run f3 of the RTL before the mends, was
+made by the flow at b0bc50c and signed off there; release build r1 rebuilt it byte for byte
+(runs/release.rst). Release 1.0 of the mended RTL, a rebuild of m1 from an empty build folder,
+has not been made.
 
-The outline is fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow ends
-with two rounds of a last sizing ECO that reroute only the nets they change
-(`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`, `flow/final_eco_route.tcl`). Three shorter
-flows were tried (runs/closure.rst) and none reached a clean routed database, so `make signoff`
-keeps the b0bc50c flow with m1's four changes, whose rebuild from an empty build folder took
-about 7 hours 15 minutes on run r1. That time, the 41.2 GB peak of its first ECO's reroute and the thin margins of run f3
-stand in `signoff/pending` under project keys. The hand-off views stand alone and have their
-own check (`make handoff-check`, runs/handoff.rst), which `make signoff` runs after the
-sign-off command.
+The outline is fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow ends with
+two rounds of a last sizing ECO that swap threshold voltages for slew, resize, and reroute only
+the nets they change (`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`,
+`flow/final_eco_route.tcl`). Three shorter flows were tried (runs/closure.rst) and none reached
+a clean routed database. m1's flow stages to the GDS, each as last run, sum to 5 hours 23
+minutes (m1 was stopped and resumed, so this is not one run's time), and its sign-off run took
+21 minutes; the rebuild of run r1 on the b0bc50c flow took about 7 hours 15 minutes in all.
+Those times, the 41.8 GB peak of the first ECO's whole reroute and the thin margins stand in
+`signoff/pending` under project keys. The hand-off views stand alone and have their own check
+(`make handoff-check`, runs/handoff.rst), which `make signoff` runs after the sign-off command.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of `make signoff` at commit b0bc50c on run f3 after
-both rounds of its last sizing ECO (RTL 50ce51c, before the mends; runs/route.rst, 'Last
-sizing ECO'), except where the row names another source. They are not yet figures of the
-present RTL, whose layout (m1) has not reached sign-off; the bench figures are of the present
-RTL (function checks at 26df101).
+Figures come from the whole sign-off run of `make signoff` at commit ffbb707 on run m1, the
+layout of the present RTL (c87d31d; runs/mended.rst, 'Sign-off'), except where the row names
+another source. Run f3's figures, of the RTL before the mends, are in runs/route.rst and
+runs/release.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS | placed +61.2 ps; after the tree +18.9 ps; global route +1.3 ps; routed -168.1 ps; after the ECO -80.9 ps (whole run of a3a1bf2); after the threshold-voltage swap -19.9 ps (whole run of f4fa652); after the last sizing ECO **+2.9 ps**, sign-off's whole run | f3 |
-| core clock, mended RTL | 800 MHz (1.25 ns) at SS | placed +36.9 ps; after the tree +1.4 ps; global route +0.7 ps; routed -181.1 ps; after the ECO's whole reroute -18.0 ps; after the threshold-voltage swap +14.4 ps (the flow's own timing, extracted); sign-off open | m1, flow 8593dde |
-| hold at SS and FF | met | met: +22.1 ps at SS, +3.5 ps at FF; sign-off's hold items pass | f3 |
-| TT and FF setup | met | met: +133.8 ps at TT, +184.0 ps at FF (sign-off's slack items) | f3 |
+| core clock | 800 MHz (1.25 ns) at SS | placed +36.9 ps; after the tree +1.4 ps; global route +0.7 ps; routed -181.1 ps; after the ECO's whole reroute -18.0 ps; after the threshold-voltage swap +14.4 ps (the flow's own timing, extracted); after the last sizing ECO **+14.4 ps**, sign-off's whole run | m1 |
+| hold at SS and FF | met | met: +22.6 ps at SS, +4.8 ps at FF; sign-off's hold items pass | m1 |
+| TT and FF setup | met | met: +142.3 ps at TT, +187.7 ps at FF (sign-off's slack items) | m1 |
 | idle issue latency | at most 12 cycles | 9 cycles | bench, workload |
 | 64-byte line rate | 100% | 100% | bench, workload |
 | 256-byte line rate | 100% | 100% | bench, workload |
-| standard cells | about 48,000 (ceiling 96,000) | 48,644 logic cells after synthesis; about 69,000 cells routed, with about 7,350 hold buffers | f3 |
-| SLVT share | at most 35% of instances | 15.4% of 69,105 cells (`make final-checks`) | f3 |
-| utilization | 52% at the start | 52% from the synthesized area; 59.8% after the ECOs, fillers aside (`make final-checks`) | f3 |
-| signals on M1 to M7, power on M8 and M9 | | routed on M2 to M7; sign-off's routing check passes (0 violations, shorts or opens) | f3 |
-| port-register skew | 5% of the period or 30 ps of the mean | core_clk 24.5 ps, apb_clk 1.6 ps at TT (sign-off's clocks check); clock-pin slew 55.2 ps at TT, limit 60 | f3 |
-| slew limit | 0.32 ns | met: worst 319.8 ps at SS, 308.4 at TT, 305.0 at FF (u_tracker/place9667/A); 2 pins over at SS after the first round of the last sizing ECO, 15 before it, 270 before the first ECO | f3 |
-| static IR drop | 3% per rail | 2.54% on VDD, 2.22% on VSS (sign-off's ir check) | f3 |
-| DRC, LVS | clean | sign-off's drc (258 rules) and lvs checks pass: 0 violations, shorts or opens; the deck ran on 87 of the die's 432 windows, as the command samples them, and 66,367 markers in 16 rules that stock blocks break too are not judged by it | f3 |
+| standard cells | about 48,000 (ceiling 96,000) | 48,568 logic cells after synthesis; 69,031 cells placed, 6,806 of them hold buffers | m1 |
+| SLVT share | at most 35% of instances | 14.9% of 69,031 cells (`make final-checks`) | m1 |
+| utilization | 52% at the start | 52% from the synthesized area; 59.7% after the ECOs, fillers aside (`make final-checks`) | m1 |
+| signals on M1 to M7, power on M8 and M9 | | routed on M2 to M7; sign-off's routing check passes (0 violations, shorts or opens) | m1 |
+| port-register skew | 5% of the period or 30 ps of the mean | core_clk 17.1 ps, apb_clk 1.6 ps at TT (29.6 ps and 1.8 ps at SS; sign-off's clocks check); clock-pin slew 58.2 ps at TT, limit 60 | m1 |
+| slew limit | 0.32 ns | met: worst 318.9 ps at SS, 313.2 at TT, 319.8 at FF (u_tracker/_37845_/B); 4 pins over at SS after the threshold-voltage swap, mended by 52 threshold-voltage swaps in the last sizing ECO | m1 |
+| static IR drop | 3% per rail | 2.54% on VDD, 2.22% on VSS (sign-off's ir check) | m1 |
+| DRC, LVS | clean | sign-off's drc (258 rules) and lvs checks pass: 0 violations, shorts or opens; the deck ran on 87 of the die's 432 windows, as the command samples them, and 63,594 markers in 16 rules that stock blocks break too are not judged by it | m1 |
 | no 256x256 macro | none in any netlist | none, checked after every stage | every stage |
 
 ## Closed and open
@@ -82,31 +77,33 @@ Closed: the specification (doc/plan.rst, doc/interface.rst, doc/integration.rst)
 table (doc/design_review.rst), the Murphi models (`make model`), the Python reference model,
 the RTL of every unit at full size, with its outline in `flow/outline.tcl` (frozen at 50ce51c;
 the four mends of c87d31d are its only change since), the testbench (ten runs, all passing on
-the present RTL, with the three workload figures), and, for the RTL before the mends, the flow
+the present RTL, with the three workload figures), and, for the present RTL (run m1), the flow
 through every stage to GDS (scan, clock tree, global and detailed routing, fill, an ECO on the
-extracted routed database, a threshold-voltage swap and two rounds of a last sizing ECO), and
-every check of the whole sign-off run on the final database: lock, design, bench, coverage,
-mutants, gate simulation, size, equivalence, RTL against the final netlist, structure,
-crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics,
-slack (setup and hold at SS, TT and FF), electrical (slew and capacitance), clocks, SDC,
-constraints, exceptions and goals. The project's own scripts ran on the same database after it
-in the same `make signoff`: the floorplan and scan check (15 core chains of 874 to 875
-flip-flops, one APB chain of 86), utilization and SLVT share (`make final-checks`), the scan
-shift simulation through all 16 chains of the final netlist (`make scan-shift`) and the
-four-state Icarus run (`make xcheck`), all passing. On the present RTL, coverage is 100% of
-lines and 99.7% of branches, and 29 of 30 and 19 of 20 drawn mutants are caught (sign-off's
-function checks at 26df101). `signoff/pending` holds
-three rows under project keys, none of them a sign-off check: the rebuild time, the reroute's
-peak memory and the margins, each with its figure.
+extracted routed database with a whole reroute, a threshold-voltage swap and two rounds of a
+last sizing ECO), and every check of the whole sign-off run on the final database: lock,
+design, bench, coverage, mutants, gate simulation, size, equivalence, RTL against the final
+netlist, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS,
+corners, parasitics, slack (setup and hold at SS, TT and FF), electrical (slew and
+capacitance), clocks, SDC, constraints, exceptions and goals. The project's own scripts ran on
+the same database after it in the same `make signoff`: the hand-off check (42 passed), the
+floorplan and scan check (15 core chains of 874 to 875 flip-flops, one APB chain of 86),
+utilization and SLVT share (`make final-checks`), the scan shift simulation through all 16
+chains of the final netlist (`make scan-shift`) and the four-state Icarus run (`make xcheck`),
+all passing. Coverage is 100% of lines and 99.7% of branches, and 29 of 30 and 19 of 20 drawn
+mutants are caught. `signoff/pending` holds three rows under project keys, none of them a
+sign-off check: the rebuild time, the reroute's peak memory and the margins, each with its
+figure.
 
 Open, and weaknesses of the closed design:
-- the layout of the present RTL (run m1) and its `make signoff`. m1 is closed through the
-  threshold-voltage swap (+14.4 ps at SS, hold +4.8 ps at FF, extracted). The last sizing ECO's
-  first round changed two nets of the scan-enable tree, and its route stops on DRT-1231 at scan
-  enables of tracker registers that it did not change, one more with each attempt (5 to 15
-  minutes each); why those pins lose their access point was not found. Giving every scan-enable
-  net near the changed one its guides before the route is the next remedy, untried
-  (runs/mended.rst). No database of the mended RTL has been signed off;
+- release 1.0 of the present RTL: no rebuild of m1 from an empty build folder and no
+  `signoff run --release` have been run. m1 was stopped and resumed at the first ECO and at
+  the last sizing ECO; its earlier stages ran from scripts that ffbb707 leaves unchanged, and
+  make's stage keys, which follow contents, found them up to date, but that their rebuild
+  repeats them exactly is shown only for run f3's flow (release build r1);
+- why the last sizing ECO's route met pins without access point (DRT-1231) at the scan enables
+  of tracker registers that the round had not touched was not found. On m1 the round mended its
+  slew misses by threshold-voltage swaps and routed nothing; a later round that must route a
+  scan-enable net among the kept wires may stop the same way (runs/mended.rst);
 - the first ECO's whole reroute takes 2 hours 19 minutes and 17 iterations at 14 threads,
   against 1 hour 48 minutes and ten for the detailed-route stage, and peaks at 41.8 GB;
 - the detailed-route stage and the first ECO do not yet fail on violations that their route
@@ -118,14 +115,14 @@ Open, and weaknesses of the closed design:
 - the test of a CTRL write cut by `presetn` in its setup phase uses an APB requester that holds
   `apb_psel` to the next `pclk` edge. With the bench's usual requester, which drops `apb_psel`
   as `presetn` falls, the RTL before the mends passed it;
-- the margins are thin: setup +2.9 ps at SS, hold +3.5 ps at FF, and a slew of 319.8 ps at
-  SS on u_tracker/place9667/A against the 0.32 ns limit. The flow's own timing of the final
-  database at SS puts 29 input pins between 300 and 320 ps, 6 of them over 318 ps, because the
-  repair steps size to the limit and the second ECO round acts only on pins over it. Timing
-  of paths that touch the SRAM macros rests on their typical-only views and is an estimate,
-  as sign-off notes;
-- the first round's driver sizing scales the drive by the slew ratio on the wires before
-  rerouting. For the long wires that the first ECO's buffers drive from their input's end,
+- the margins are thin: setup +14.4 ps at SS, hold +4.8 ps at FF, and a slew of 319.8 ps at
+  FF (318.9 at SS) on u_tracker/_37845_/B against the 0.32 ns limit, because the repair steps
+  size to the limit and the last sizing ECO acts only on pins over it; its threshold-voltage
+  swaps took the four pins over it to 314.5 ps at most on the flow's own timing. Timing of
+  paths that touch the SRAM macros rests on their typical-only views and is an estimate, as
+  sign-off notes;
+- on run f3, the first round's driver sizing scaled the drive by the slew ratio on the wires
+  before rerouting. For the long wires that the first ECO's buffers drive from their input's end,
   the wire sets most of the slew, so that rule undersized one driver, which the second round
   then sized on the extracted wires (runs/route.rst, 'Last sizing ECO'). An earlier second
   round that also moved buffers made slew and setup worse and was dropped;
@@ -135,16 +132,18 @@ Open, and weaknesses of the closed design:
   route again and puts it back afterwards; the sign-off command's routing check holds such
   nets to the LEF's spacing and passes. Every kept wire is the first ECO's routed and
   checked one;
-- the ECO's detailed route took 2 hours 37 minutes for 1,692 rerouted nets, because the
-  global-route estimate used before routing is light against the extracted wires in the
-  tracker (+1.3 ps estimated, -168.1 ps extracted). Scaled (attempt 2), the estimate still
-  reads the worst paths 58 ps light on average, the wire resistance now being the short term;
-- hold repair inserts about 7,200 buffers after the tree, over 5,400 of them at scan chain
-  inputs, where the flow's 10 ps hold margin doubles the misses; no hold buffer drives an SRAM
+- the global-route estimate used before routing is light against the extracted wires in the
+  tracker (m1: +0.7 ps estimated, -181.1 ps extracted; f3: +1.3 and -168.1), so the first ECO
+  carries the closure: on run f3 its route took 2 hours 37 minutes for 1,692 rerouted nets.
+  Scaled (attempt 2), the estimate still reads the worst paths 58 ps light on average, the wire
+  resistance now being the short term;
+- hold repair inserts about 7,200 buffers after the tree (m1: 7,272; 6,806 hold buffers are
+  left in its final netlist), over 5,400 of them at scan chain inputs on run f3, where the flow's 10 ps hold margin doubles the misses; no hold buffer drives an SRAM
   pin directly. Attempt 2's flow halves the count (3,820);
 - a `make signoff` from an empty build folder within 5 hours, with the detailed router under
-  40 GB, has not been reached: the b0bc50c flow takes about 7 hours 15 minutes and peaks at
-  41.2 GB in its first ECO's reroute. Of three shorter flows, attempt 2 stopped in its
+  40 GB, has not been reached: the b0bc50c flow took about 7 hours 15 minutes on run r1 and
+  peaks at 41.2 GB in its first ECO's reroute; m1's flow stages sum to 5 hours 23 minutes, and
+  its first ECO's whole reroute peaked at 41.8 GB. Of three shorter flows, attempt 2 stopped in its
   post-route ECO (a name lookup that fails on escaped brackets, since fixed), whose sizing
   also left 22 slew pins that only buffers can mend, and a by-hand reroute of the fixed ECO
   stopped on a pin that had lost its access point (DRT-1231). Attempt 3 reached global route at
@@ -180,12 +179,12 @@ Open, and weaknesses of the closed design:
   The signed-off run kept that rebuild's stages up to the threshold-voltage swap; the first
   ECO round, run again from its changed scripts, wrote a database and DEF byte-identical to
   the earlier one;
-- the hand-off views of run f3's database passed their check (`make handoff-check`, 42 items)
-  in the `make signoff` of the release build r1 (runs/handoff.rst, runs/release.rst). The Liberty models give clock-to-output up to 15.3 ps early (the check's
-  tolerance is 16 ps, and the integration notes ask the parent to add it), carry the late
-  delay only, and are nominal (no derates or uncertainty). In shift mode plain STA clocks only
-  2,964 of 13,135 registers through the clock gates, so the shift figures are compared as
-  notes only.
+- the hand-off views of m1's database passed their check (`make handoff-check`, 42 items) in
+  its `make signoff` (runs/handoff.rst describes the check). The Liberty models give
+  clock-to-output up to 13.4 ps early (at FF; run f3: 15.3 ps; the check's tolerance is 16 ps,
+  and the integration notes ask the parent to add it), carry the late delay only, and are
+  nominal (no derates or uncertainty). In shift mode plain STA leaves the registers behind the
+  clock gates untimed, so the shift figures are compared as notes only.
 
 ## Use
 
@@ -195,7 +194,7 @@ Open, and weaknesses of the closed design:
 | `make model` | the two Murphi models (outside CI; installs rumur) |
 | `make bench` | the testbench on Verilator |
 | `make place` | synthesis through detailed placement |
-| `make cts route eco final gds` | the later stages: `eco` sizes, buffers and reroutes on the extracted routed database, then swaps threshold voltages without rerouting (`flow/vt_swap.tcl`), then runs two rounds of a last sizing ECO that reroute only the nets they change (`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`, `flow/final_eco_route.tcl`) |
+| `make cts route eco final gds` | the later stages: `eco` sizes, buffers and reroutes on the extracted routed database, then swaps threshold voltages without rerouting (`flow/vt_swap.tcl`), then runs two rounds of a last sizing ECO that swap threshold voltages for slew and resize, rerouting only the nets they change (`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`, `flow/final_eco_route.tcl`) |
 | `make handoff` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode with every value resolved, the memory-list script and its macro list |
 | `make handoff-check` | the views against each other, the planned pins and sign-off's slack, in plain OpenSTA sessions |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/doris_ido.toml --record`, `make handoff` and `make handoff-check`, the floorplan check on the final database, `make final-checks`, `make scan-shift` and `make xcheck` |

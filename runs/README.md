@@ -63,3 +63,6 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | m1 | c87d31d, flow 8593dde | threshold-voltage swap (82 cells to SL), extracted | +14.4 | 0 | +4.8 (FF) | | | 10,719 | [mended.rst](mended.rst) |
 | m1 | c87d31d, flow 8593dde | last sizing ECO, first round: one buffer resized, 2 nets rerouted; stopped on `findInst` of an escaped name before its route (mended in 9bdcb37), then in its route on DRT-1231 (retry added in 1fe80d1) | | | | | | 10,719 | [mended.rst](mended.rst) |
 | m1 | c87d31d, flow 095b9f1 | the same round's route with the retry and the tree's clock nets kept: three stops on DRT-1231, then 65 iterations ending at 256 violations on the rerouted scan-enable nets; the stage did not fail (test added in 031ac97), stopped by hand in the second round | | | | | 256 | 10,719 | [mended.rst](mended.rst) |
+| m1 | c87d31d, flow 6b84355 | last sizing ECO with threshold-voltage swaps first: 52 cells swapped inside the incremental global route, whose end removed the wires of their 162 nets; nothing routed, extracted hold -11.1 ps (SS); the second round's route stopped on DRT-1231, stopped by hand | +15.3 | 0 | -11.1 (SS) | | | 10,719 | [mended.rst](mended.rst) |
+| m1 | c87d31d, flow ffbb707 | last sizing ECO, swaps before the incremental route: 52 cells swapped, nothing resized or routed, parasitics equal to the swapped database's; second round changed nothing; GDS | +14.4 | 0 | +4.8 (FF) | | 0 | 10,719 | [mended.rst](mended.rst) |
+| m1 | c87d31d, commit ffbb707 | `make signoff`: whole sign-off run SIGNOFF PASS, 28 passed; hand-off check (42), floorplan and scan check, final checks, scan shift and four-state run pass | +14.4 | 0 | +4.8 (FF) | | 0 | 10,516 | [mended.rst](mended.rst) |
