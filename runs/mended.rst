@@ -230,11 +230,11 @@ before the incremental route begins, and each round also routes again every net 
 wire in it (a trial with one flip-flop swapped inside the route listed its five nets, the
 clock leaf among them). ``make -j 2 signoff`` began again at the first round at 08:54.
 
-The round swapped the same 52 cells (``sized_eco``, 915 s), resized none and listed no net,
-and the route routed nothing (31 s). The extracted database's parasitics equal the swapped
-database's net for net (70,228 nets), and it read setup +14.4 ps, hold +22.6 ps at SS and +4.8
-ps at FF. The second round (318 s) found no slew miss and no setup or hold miss on the
-extracted wires, and changed nothing::
+The round swapped the same 52 cells (``sized_eco``, 915 s), resized none and listed no net, and
+the route routed nothing (31 s). Each of the 70,228 nets of the extracted database has the
+total capacitance that it had in the swapped database's parasitics, and it read setup +14.4 ps,
+hold +22.6 ps at SS and +4.8 ps at FF. The second round (318 s) found no slew miss and no setup
+or hold miss on the extracted wires, and changed nothing::
 
     sized eco: 52 cells swapped to another threshold voltage for slew
     sized eco: 0 cells new, resized to another footprint or moved, 0 other nets without their wires, 0 nets routed again
@@ -278,4 +278,20 @@ check (15 core chains of 874 to 875 flip-flops, one APB chain of 86), ``make fin
 shift simulation of the final netlist (16 chains, 3,629 cycles) and the four-state run (952 core
 and 118 APB edges, 24 writes, 0 errors). The picture ``runs/final_m1.png`` is this database's
 layout (``make layout-image``).
+
+The release bars
+----------------
+
+``signoff run signoff/doris_ido.toml --release -j 4`` at commit 39e7a32 on the same build
+(its own ``--out``, at low priority, beside CI for its first 15 minutes) took 2,157 s and
+ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS doris_ido: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So the build meets the release bars with the project's three pending rows. It is not release
+1.0: that is ``make signoff`` from an empty build folder at the release commit, and m1 was
+stopped and resumed in its folder. Such a rebuild, run r3, began at 10:34 on 2026-12-27 from a
+checkout of 39e7a32 in an empty folder; at about 5 hours 23 minutes of flow stages it cannot
+end before the machine's working time does.
 

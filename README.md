@@ -32,8 +32,9 @@ wires of neighbours with the tree's non-default rule (095b9f1) and fails on viol
 (031ac97). On m1 the last sizing ECO swapped 52 cells and routed nothing, so the final wires
 are the first ECO's whole reroute. The earlier layout, run f3 of the RTL before the mends, was
 made by the flow at b0bc50c and signed off there; release build r1 rebuilt it byte for byte
-(runs/release.rst). Release 1.0 of the mended RTL, a rebuild of m1 from an empty build folder,
-has not been made.
+(runs/release.rst). `signoff run --release` on m1's build passed too (29 passed, at 39e7a32),
+but release 1.0 of the mended RTL, `make signoff` from an empty build folder at the release
+commit, has not been made.
 
 The outline is fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow ends with
 two rounds of a last sizing ECO that swap threshold voltages for slew, resize, and reroute only
@@ -95,8 +96,8 @@ sign-off check: the rebuild time, the reroute's peak memory and the margins, eac
 figure.
 
 Open, and weaknesses of the closed design:
-- release 1.0 of the present RTL: no rebuild of m1 from an empty build folder and no
-  `signoff run --release` have been run. m1 was stopped and resumed at the first ECO and at
+- release 1.0 of the present RTL: no rebuild of m1 from an empty build folder has ended
+  (`signoff run --release` on m1's own build passed, 29 passed). m1 was stopped and resumed at the first ECO and at
   the last sizing ECO; its earlier stages ran from scripts that ffbb707 leaves unchanged, and
   make's stage keys, which follow contents, found them up to date, but that their rebuild
   repeats them exactly is shown only for run f3's flow (release build r1);

@@ -66,3 +66,4 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | m1 | c87d31d, flow 6b84355 | last sizing ECO with threshold-voltage swaps first: 52 cells swapped inside the incremental global route, whose end removed the wires of their 162 nets; nothing routed, extracted hold -11.1 ps (SS); the second round's route stopped on DRT-1231, stopped by hand | +15.3 | 0 | -11.1 (SS) | | | 10,719 | [mended.rst](mended.rst) |
 | m1 | c87d31d, flow ffbb707 | last sizing ECO, swaps before the incremental route: 52 cells swapped, nothing resized or routed, parasitics equal to the swapped database's; second round changed nothing; GDS | +14.4 | 0 | +4.8 (FF) | | 0 | 10,719 | [mended.rst](mended.rst) |
 | m1 | c87d31d, commit ffbb707 | `make signoff`: whole sign-off run SIGNOFF PASS, 28 passed; hand-off check (42), floorplan and scan check, final checks, scan shift and four-state run pass | +14.4 | 0 | +4.8 (FF) | | 0 | 10,516 | [mended.rst](mended.rst) |
+| m1 | c87d31d, commit 39e7a32 | `signoff run --release` on m1's signed-off build: SIGNOFF PASS, 29 passed, with the three project rows in `signoff/pending` | +14.4 | 0 | +4.8 (FF) | | 0 | 10,516 | [mended.rst](mended.rst) |
