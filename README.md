@@ -97,10 +97,10 @@ figure.
 
 Open, and weaknesses of the closed design:
 - release 1.0 of the present RTL: no rebuild of m1 from an empty build folder has ended
-  (`signoff run --release` on m1's own build passed, 29 passed). m1 was stopped and resumed at the first ECO and at
-  the last sizing ECO; its earlier stages ran from scripts that ffbb707 leaves unchanged, and
-  make's stage keys, which follow contents, found them up to date, but that their rebuild
-  repeats them exactly is shown only for run f3's flow (release build r1);
+  (`signoff run --release` on m1's own build passed, 29 passed). m1 was stopped and resumed at
+  the first ECO and at the last sizing ECO; its earlier stages ran from scripts that ffbb707
+  leaves unchanged, and make's stage keys, which follow contents, found them up to date, but
+  that their rebuild repeats them exactly is shown only for run f3's flow (release build r1);
 - why the last sizing ECO's route met pins without access point (DRT-1231) at the scan enables
   of tracker registers that the round had not touched was not found. On m1 the round mended its
   slew misses by threshold-voltage swaps and routed nothing; a later round that must route a
