@@ -293,5 +293,16 @@ So the build meets the release bars with the project's three pending rows. It is
 1.0: that is ``make signoff`` from an empty build folder at the release commit, and m1 was
 stopped and resumed in its folder. Such a rebuild, run r3, began at 10:34 on 2026-12-27 from a
 checkout of 39e7a32 in an empty folder; at about 5 hours 23 minutes of flow stages it cannot
-end before the machine's working time does.
+end before the machine's working time does. By 13:02 it had run every stage through the
+extraction of the filled database and begun the first ECO:
+
+- ``synth.v``, ``placed.odb`` and ``cts.odb`` are byte-identical to m1's, and so are the
+  synthesis, floorplan, placement, tree, scan-chain and global-route reports;
+- ``global_route.odb`` differs from m1's (83,102,001 against 83,102,021 bytes), as run r1's
+  did from run f3's, while its reports are identical;
+- the detailed route took 6,794 s (m1: 6,502 s) with m1's violation count at every iteration,
+  and ``routed.odb`` (sha256 ``4873a41b02bc980e``) and ``filled.odb`` (``b1a5a64fb3248aea``)
+  are byte-identical to m1's; ``filled.spef`` equals m1's apart from its date line.
+
+The rest of r3, from the first ECO on, had not run when this record was written.
 

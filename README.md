@@ -97,7 +97,9 @@ figure.
 
 Open, and weaknesses of the closed design:
 - release 1.0 of the present RTL: no rebuild of m1 from an empty build folder has ended
-  (`signoff run --release` on m1's own build passed, 29 passed). m1 was stopped and resumed at
+  (`signoff run --release` on m1's own build passed, 29 passed). Rebuild r3, from an empty
+  folder at 39e7a32, wrote m1's databases byte for byte through detailed route and fill and
+  was in its first ECO when this README was written (runs/mended.rst, 'The release bars'). m1 was stopped and resumed at
   the first ECO and at the last sizing ECO; its earlier stages ran from scripts that ffbb707
   leaves unchanged, and make's stage keys, which follow contents, found them up to date, but
   that their rebuild repeats them exactly is shown only for run f3's flow (release build r1);

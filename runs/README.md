@@ -67,3 +67,4 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | m1 | c87d31d, flow ffbb707 | last sizing ECO, swaps before the incremental route: 52 cells swapped, nothing resized or routed, parasitics equal to the swapped database's; second round changed nothing; GDS | +14.4 | 0 | +4.8 (FF) | | 0 | 10,719 | [mended.rst](mended.rst) |
 | m1 | c87d31d, commit ffbb707 | `make signoff`: whole sign-off run SIGNOFF PASS, 28 passed; hand-off check (42), floorplan and scan check, final checks, scan shift and four-state run pass | +14.4 | 0 | +4.8 (FF) | | 0 | 10,516 | [mended.rst](mended.rst) |
 | m1 | c87d31d, commit 39e7a32 | `signoff run --release` on m1's signed-off build: SIGNOFF PASS, 29 passed, with the three project rows in `signoff/pending` | +14.4 | 0 | +4.8 (FF) | | 0 | 10,516 | [mended.rst](mended.rst) |
+| r3 | c87d31d, commit 39e7a32 | `make signoff` from an empty build folder, for release 1.0: through detailed route, fill and extraction, each database from the tree on and the routed and filled databases byte-identical to m1's; first ECO under way at the record | -181.1 | -17.99 | -7.7 (FF) | | 0 | 10,665 | [mended.rst](mended.rst) |
