@@ -116,9 +116,9 @@ used; the controller removes any ECRC before the block.
 Outcome of a TLP
 ~~~~~~~~~~~~~~~~
 
-Each TLP has exactly one outcome, taken in the order of this table. A TLP with data (Fmt 010
-or 011) holds ceil(Length / 4) data credits, with a Length of 0 counted as 1024 DW, and a TLP
-without data holds none. A TLP that finds too few credits of either kind takes none of them,
+Each TLP has exactly one outcome, taken in the order of this table. A TLP without data (Fmt 000
+or 001) holds no data credit, and every other TLP holds ceil(Length / 4), with a Length of 0
+counted as 1024 DW. A TLP that finds too few credits of either kind takes none of them,
 so the block's count is unchanged by it.
 
 .. list-table::

@@ -112,9 +112,6 @@ Open, and weaknesses of the closed design:
 - the detailed-route stage and the first ECO do not yet fail on violations that their route
   leaves at its iteration limit (the last sizing ECO's route does from 031ac97); on m1 both
   ended at 0 violations;
-- a TLP with Fmt 1xx (a prefix or a reserved format) is charged ceil(Length / 4) data credits by
-  the RTL, the bench and the model, while the interface manual gives data credits only for
-  TLPs with data (Fmt 010 and 011) and without data (Fmt 000 and 001). No test sends Fmt 1xx;
 - the test of a CTRL write cut by `presetn` in its setup phase uses an APB requester that holds
   `apb_psel` to the next `pclk` edge. With the bench's usual requester, which drops `apb_psel`
   as `presetn` falls, the RTL before the mends passed it;
