@@ -304,5 +304,48 @@ extraction of the filled database and begun the first ECO:
   and ``routed.odb`` (sha256 ``4873a41b02bc980e``) and ``filled.odb`` (``b1a5a64fb3248aea``)
   are byte-identical to m1's; ``filled.spef`` equals m1's apart from its date line.
 
-The rest of r3, from the first ECO on, had not run when this record was written.
+Release 1.0: run r3
+-------------------
+
+The machine's working time ended in r3's first ECO, which was lost. ``make -j 2 signoff``
+began again at 14:00 the same day in r3's folder, from a new checkout of 39e7a32; the stage
+keys, which digest contents, found every stage through the extraction of the filled database
+up to date, and ``make`` began at the first ECO. From there it ran to the end without a stop
+and printed "make signoff: every step passed" at 18:07 (4 hours 8 minutes for this part, from
+``time -v``).
+
+- The first ECO took 10,729 s (m1: 9,261 s). Its route ran 2 hours 45 minutes at 14 threads
+  with m1's violation count at each of its 17 iterations, and the router's own peak was
+  40,310 MB (m1: 40,867 MB); by ``time -v`` the largest process of this part peaked at
+  41.3 GB resident (m1's first ECO: 41.8 GB). The router used 22 h 20 min of CPU time against
+  m1's 20 h 9 min for the same work, so the wall time grew with it.
+- ``eco.odb``, ``swapped.odb``, ``sized.odb``, ``final.odb`` and ``final.v`` are
+  byte-identical to m1's. ``final.gds`` differs only in the dates of its 243 library and
+  structure headers: with those fields zeroed, both files digest the same, record for record.
+- The sign-off run of ``make signoff`` (``--record``, 8 threads) ended::
+
+      SIGNOFF PASS doris_ido: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  Its figures equal m1's in every entry but the bench's wall time (15.7 s against 15.2 s), and
+  the 16 figures that it wrote to ``runs/signoff.csv`` equal the committed file. Its inputs'
+  digests equal those of m1's run apart from ``final.gds``.
+- The hand-off check (42 passed), the floorplan and scan check, the final checks (59.7%; SLVT
+  14.9% of 69,031 cells), the scan shift through 16 chains and the four-state run passed.
+
+Stage times of r3 sum to 21,241 s, 5 hours 54 minutes (detailed route 6,794 s, first ECO
+10,729 s), against 5 hours 23 minutes for m1's; the sign-off run and the scripts after it took
+40 minutes. r3 is one ``make signoff`` from an empty folder in the sense that no stage of it
+ran anywhere else; it was not one process, since the lost ECO ran again after the stop.
+
+``signoff run signoff/doris_ido.toml --release -j 4`` on r3's build then ran from a checkout of
+3633f9b, which differs from 39e7a32 in the README, ``runs/`` and one sentence of the interface
+manual (Outcome of a TLP) and in no input of a stage (34 min 30 s, its own ``--out``). The
+command takes ``--release`` and ``--record`` only in separate runs ("CI and releases compare
+figures with the record; write it in a run of your own"); the record was written by the run
+above. It ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS doris_ido: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` in a clean clone, empty HOME) passed on 3633f9b in about 18 minutes, 6 passed.
 

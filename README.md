@@ -32,17 +32,20 @@ wires of neighbours with the tree's non-default rule (095b9f1) and fails on viol
 (031ac97). On m1 the last sizing ECO swapped 52 cells and routed nothing, so the final wires
 are the first ECO's whole reroute. The earlier layout, run f3 of the RTL before the mends, was
 made by the flow at b0bc50c and signed off there; release build r1 rebuilt it byte for byte
-(runs/release.rst). `signoff run --release` on m1's build passed too (29 passed, at 39e7a32),
-but release 1.0 of the mended RTL, `make signoff` from an empty build folder at the release
-commit, has not been made.
+(runs/release.rst). Release 1.0 of the mended RTL is run r3: `make signoff` from an empty
+build folder at 39e7a32 ended "make signoff: every step passed" (SIGNOFF PASS, 28 passed),
+its final database and netlist byte-identical to m1's and its GDS so apart from header dates,
+and `signoff run --release` on its build passed (29 passed, record 18 of 18; runs/mended.rst,
+'Release 1.0: run r3'). r3 was stopped once, in its first ECO, when the machine's working time
+ended, and `make` resumed it from that stage.
 
 The outline is fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow ends with
 two rounds of a last sizing ECO that swap threshold voltages for slew, resize, and reroute only
 the nets they change (`flow/final_eco.tcl`, `flow/final_slew_eco.tcl`,
 `flow/final_eco_route.tcl`). Three shorter flows were tried (runs/closure.rst) and none reached
-a clean routed database. m1's flow stages to the GDS, each as last run, sum to 5 hours 23
-minutes (m1 was stopped and resumed, so this is not one run's time), and its sign-off run took
-21 minutes; the rebuild of run r1 on the b0bc50c flow took about 7 hours 15 minutes in all.
+a clean routed database. The release build's flow stages to the GDS sum to 5 hours 54
+minutes (run r3; m1's, each as last run, to 5 hours 23), and its sign-off run took 21
+minutes; the rebuild of run r1 on the b0bc50c flow took about 7 hours 15 minutes in all.
 Those times, the 41.8 GB peak of the first ECO's whole reroute and the thin margins stand in
 `signoff/pending` under project keys. The hand-off views stand alone and have their own check
 (`make handoff-check`, runs/handoff.rst), which `make signoff` runs after the sign-off command.
@@ -51,8 +54,9 @@ Those times, the 41.8 GB peak of the first ECO's whole reroute and the thin marg
 
 Figures come from the whole sign-off run of `make signoff` at commit ffbb707 on run m1, the
 layout of the present RTL (c87d31d; runs/mended.rst, 'Sign-off'), except where the row names
-another source. Run f3's figures, of the RTL before the mends, are in runs/route.rst and
-runs/release.rst.
+another source. The whole sign-off run of release build r3 (`make signoff` at 39e7a32, from an
+empty build folder) gave the same figures in every entry but the bench's wall time. Run f3's
+figures, of the RTL before the mends, are in runs/route.rst and runs/release.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -91,24 +95,22 @@ floorplan and scan check (15 core chains of 874 to 875 flip-flops, one APB chain
 utilization and SLVT share (`make final-checks`), the scan shift simulation through all 16
 chains of the final netlist (`make scan-shift`) and the four-state Icarus run (`make xcheck`),
 all passing. Coverage is 100% of lines and 99.7% of branches, and 29 of 30 and 19 of 20 drawn
-mutants are caught. `signoff/pending` holds three rows under project keys, none of them a
-sign-off check: the rebuild time, the reroute's peak memory and the margins, each with its
-figure.
+mutants are caught. Release 1.0: release build r3 repeated all of this from an empty build
+folder at 39e7a32, with the same final database, and `signoff run --release` on its build
+passed. `signoff/pending` holds three rows under project keys, none of them a sign-off check:
+the rebuild time, the reroute's peak memory and the margins, each with its figure.
 
 Open, and weaknesses of the closed design:
-- release 1.0 of the present RTL: no rebuild of m1 from an empty build folder has ended
-  (`signoff run --release` on m1's own build passed, 29 passed). Rebuild r3, from an empty
-  folder at 39e7a32, wrote m1's databases byte for byte through detailed route and fill and
-  was in its first ECO when this README was written (runs/mended.rst, 'The release bars'). m1 was stopped and resumed at
-  the first ECO and at the last sizing ECO; its earlier stages ran from scripts that ffbb707
-  leaves unchanged, and make's stage keys, which follow contents, found them up to date, but
-  that their rebuild repeats them exactly is shown only for run f3's flow (release build r1);
+- no `make signoff` of the present flow has run from an empty folder to its end as one
+  process: release build r3 lost its first ECO at the machine's working time and ran it again
+  when `make` resumed, and m1 was stopped and resumed at the first ECO and the last sizing ECO;
 - why the last sizing ECO's route met pins without access point (DRT-1231) at the scan enables
   of tracker registers that the round had not touched was not found. On m1 the round mended its
   slew misses by threshold-voltage swaps and routed nothing; a later round that must route a
   scan-enable net among the kept wires may stop the same way (runs/mended.rst);
-- the first ECO's whole reroute takes 2 hours 19 minutes and 17 iterations at 14 threads,
-  against 1 hour 48 minutes and ten for the detailed-route stage, and peaks at 41.8 GB;
+- the first ECO's whole reroute takes 2 hours 19 minutes (m1) to 2 hours 45 minutes (r3) and
+  17 iterations at 14 threads, against 1 hour 48 to 53 minutes and ten for the detailed-route
+  stage, and peaks at 41.8 GB (m1) and 41.3 GB (r3);
 - the detailed-route stage and the first ECO do not yet fail on violations that their route
   leaves at its iteration limit (the last sizing ECO's route does from 031ac97); on m1 both
   ended at 0 violations;
@@ -142,8 +144,9 @@ Open, and weaknesses of the closed design:
   pin directly. Attempt 2's flow halves the count (3,820);
 - a `make signoff` from an empty build folder within 5 hours, with the detailed router under
   40 GB, has not been reached: the b0bc50c flow took about 7 hours 15 minutes on run r1 and
-  peaks at 41.2 GB in its first ECO's reroute; m1's flow stages sum to 5 hours 23 minutes, and
-  its first ECO's whole reroute peaked at 41.8 GB. Of three shorter flows, attempt 2 stopped in its
+  peaks at 41.2 GB in its first ECO's reroute; the release build r3's flow stages sum to 5
+  hours 54 minutes (m1's to 5 hours 23), and the first ECO's whole reroute peaked at 41.8 GB on
+  m1 and 41.3 GB on r3. Of three shorter flows, attempt 2 stopped in its
   post-route ECO (a name lookup that fails on escaped brackets, since fixed), whose sizing
   also left 22 slew pins that only buffers can mend, and a by-hand reroute of the fixed ECO
   stopped on a pin that had lost its access point (DRT-1231). Attempt 3 reached global route at
