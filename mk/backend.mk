@@ -41,6 +41,8 @@ $(FLOW_OUT)/routed.key: $(FLOW_OUT)/global_route.odb FORCE
 	@$(STAGE_KEY) $@ $(FLOW_OUT)/global_route.odb flow/detail_route.tcl flow/backend.tcl $(STAGE_COMMON)
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/routed.key
 	$(call run_stage,detail_route,$(call ROUTE_STAGE,detail_route))
+	python3 scripts/route_left.py detail_route $(FLOW_OUT)/reports/route_drc.rpt || \
+	  { mv $@ $@.violations; exit 1; }
 
 fill: $(FLOW_OUT)/filled.odb
 $(FLOW_OUT)/filled.key: $(FLOW_OUT)/routed.odb FORCE
@@ -58,6 +60,8 @@ $(FLOW_OUT)/eco.key: $(FLOW_OUT)/filled.odb $(FLOW_OUT)/filled.spef FORCE
 	@$(STAGE_KEY) $@ $(FLOW_OUT)/filled.odb $(FLOW_OUT)/filled.spef flow/eco.tcl $(BACKEND_COMMON)
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.key
 	$(call run_stage,eco,$(call ROUTE_STAGE,eco))
+	python3 scripts/route_left.py eco $(FLOW_OUT)/reports/eco_route_drc.rpt || \
+	  { mv $@ $@.violations; exit 1; }
 	$(NO_256X256) $@
 $(eval $(call extract_rule,eco))
 $(FLOW_OUT)/swapped.key: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco.spef FORCE
