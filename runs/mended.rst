@@ -349,3 +349,14 @@ above. It ended::
 
 CI (``.ci/run`` in a clean clone, empty HOME) passed on 3633f9b in about 18 minutes, 6 passed.
 
+Commit e167b6f then put r3's figures in the README, this record and the pending rows of
+``signoff/pending`` (rebuild time, route memory), which the command reads. So the release run
+was made again on r3's build from a checkout of e167b6f (``--release -j 4``, its own
+``--out``), and ended as before::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS doris_ido: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI passed on e167b6f in about 15 minutes (6 passed). Release 1.0 is commit e167b6f with
+release build r3.
+

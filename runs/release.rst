@@ -2,8 +2,9 @@ Release 1.0 build
 =================
 
 Release 1.0 is to be ``make signoff`` from an empty build folder at the release commit, then
-``signoff run signoff/doris_ido.toml --release --record`` on that build, with CI green on the
-same commit. This record follows that build, run r1, while it runs. The flow is the b0bc50c
+``signoff run signoff/doris_ido.toml --release`` on that build, with CI green on the same
+commit. (The command takes ``--release`` and ``--record`` only in separate runs; the record is
+written by the sign-off run of ``make signoff``, which passes ``--record``.) This record follows that build, run r1, while it runs. The flow is the b0bc50c
 flow that sign-off passed on run f3 (runs/route.rst, runs/closure.rst 'Outcome').
 
 The build
@@ -134,4 +135,4 @@ the same build::
 The second part of the build, from detailed routing to this line, took 5 hours 57 minutes of
 wall time (``/usr/bin/time``), with a peak resident set of 42.0 GB; the first part ran 28
 minutes of stages before its stopped detailed route. Still to run for the release: ``signoff
-run --release --record`` on this build and CI on the release commit.
+run --release`` on this build and CI on the release commit.

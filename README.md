@@ -35,8 +35,8 @@ made by the flow at b0bc50c and signed off there; release build r1 rebuilt it by
 (runs/release.rst). Release 1.0 of the mended RTL is run r3: `make signoff` from an empty
 build folder at 39e7a32 ended "make signoff: every step passed" (SIGNOFF PASS, 28 passed),
 its final database and netlist byte-identical to m1's and its GDS so apart from header dates,
-and `signoff run --release` on its build passed (29 passed, record 18 of 18; runs/mended.rst,
-'Release 1.0: run r3'). r3 was stopped once, in its first ECO, when the machine's working time
+and `signoff run --release` on its build at e167b6f, the release commit, passed (29 passed,
+record 18 of 18; runs/mended.rst, 'Release 1.0: run r3'). r3 was stopped once, in its first ECO, when the machine's working time
 ended, and `make` resumed it from that stage.
 
 The outline is fixed (core 233.064 x 166.590 um, die 237.384 x 170.910 um). The flow ends with
@@ -111,9 +111,12 @@ Open, and weaknesses of the closed design:
 - the first ECO's whole reroute takes 2 hours 19 minutes (m1) to 2 hours 45 minutes (r3) and
   17 iterations at 14 threads, against 1 hour 48 to 53 minutes and ten for the detailed-route
   stage, and peaks at 41.8 GB (m1) and 41.3 GB (r3);
-- the detailed-route stage and the first ECO do not yet fail on violations that their route
-  leaves at its iteration limit (the last sizing ECO's route does from 031ac97); on m1 both
-  ended at 0 violations;
+- the detailed-route stage and the first ECO fail on violations that their route leaves at
+  its iteration limit only from the commit after release 1.0 (`scripts/route_left.py` on each
+  stage's route report; the last sizing ECO's route does so from 031ac97). The check was run on
+  the release build's two reports (0 violations each) and failed on the 256-violation report
+  of m1's first last-sizing round, on a missing report and on an unknown line; neither stage
+  has run since it was added;
 - the test of a CTRL write cut by `presetn` in its setup phase uses an APB requester that holds
   `apb_psel` to the next `pclk` edge. With the bench's usual requester, which drops `apb_psel`
   as `presetn` falls, the RTL before the mends passed it;

@@ -69,4 +69,5 @@ and ideal clocks; later stages use propagated clocks. Area is standard-cell area
 | m1 | c87d31d, commit 39e7a32 | `signoff run --release` on m1's signed-off build: SIGNOFF PASS, 29 passed, with the three project rows in `signoff/pending` | +14.4 | 0 | +4.8 (FF) | | 0 | 10,516 | [mended.rst](mended.rst) |
 | r3 | c87d31d, commit 39e7a32 | `make signoff` from an empty build folder, for release 1.0: through detailed route, fill and extraction, each database from the tree on and the routed and filled databases byte-identical to m1's; first ECO under way when the machine's working time ended (lost) | -181.1 | -17.99 | -7.7 (FF) | | 0 | 10,665 | [mended.rst](mended.rst) |
 | r3 | c87d31d, commit 39e7a32 | `make signoff` resumed by `make` at the first ECO (17 iterations to 0 violations in 2 h 45 min, 41.3 GB peak) and run to its end: eco, swapped, sized and final databases and final netlist byte-identical to m1's, GDS apart from header dates; whole sign-off run SIGNOFF PASS, 28 passed, figures equal to m1's; hand-off check (42), floorplan and scan check, final checks, scan shift and four-state run pass; flow stages sum to 5 h 54 min | +14.4 | 0 | +4.8 (FF) | | 0 | 10,516 | [mended.rst](mended.rst) |
-| r3 | c87d31d, commit 3633f9b | release 1.0: `signoff run --release` on r3's build: SIGNOFF PASS, 29 passed, record 18 of 18, with the three project rows in `signoff/pending` | +14.4 | 0 | +4.8 (FF) | | 0 | 10,516 | [mended.rst](mended.rst) |
+| r3 | c87d31d, commit 3633f9b | `signoff run --release` on r3's build: SIGNOFF PASS, 29 passed, record 18 of 18, with the three project rows in `signoff/pending` | +14.4 | 0 | +4.8 (FF) | | 0 | 10,516 | [mended.rst](mended.rst) |
+| r3 | c87d31d, commit e167b6f | release 1.0: `signoff run --release` on r3's build again, with r3's figures in the pending rows: SIGNOFF PASS, 29 passed, record 18 of 18, with the three project rows in `signoff/pending` | +14.4 | 0 | +4.8 (FF) | | 0 | 10,516 | [mended.rst](mended.rst) |
