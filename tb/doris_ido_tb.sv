@@ -2487,6 +2487,32 @@ module doris_ido_tb;
     end
   endtask
 
+  // rst_n 0 to 3 edges after the edge that takes an unexpected response: the reset clears the response with
+  // everything else, so the counter and ERR_STATUS read zero after it. At 1 edge the response has reached the
+  // tracker's unexpected_response register, which feeds the register block in the first edge after the reset
+  // unless the reset has cleared it
+  task automatic response_before_reset();
+    int counted;
+    string where;
+    for (int delay = 0; delay < 4; delay++) begin
+      where = $sformatf("rst_n %0d edges after an unexpected response", delay);
+      drain({where, ", before it"});
+      counted = u_sb.unexpected_responses;
+      u_fabric.inject(6'(RESERVED_SET));
+      do begin
+        @(posedge clk);
+        #(SKEW);
+      end while (u_sb.unexpected_responses == counted);
+      repeat (delay) @(posedge clk);
+      #(SKEW);
+      rst_n = 1'b0;
+      repeat (4) @(posedge pclk);
+      release_core();
+      after_core_reset(where);
+      check_counters(where);
+    end
+  endtask
+
   // presetn alone leaves the core registers, and the first access after it may be a write
   task automatic write_after_presetn();
     set_force_ido(1'b1);
@@ -2610,6 +2636,7 @@ module doris_ido_tb;
       check_counters("after rst_n");
     end
     reset_behind_header();
+    response_before_reset();
 
     // presetn alone in mid-traffic and in mid-access, with an APB access in its first cycle after
     for (int round = 0; round < 3; round++) begin

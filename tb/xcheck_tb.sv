@@ -247,6 +247,9 @@ module xcheck_tb;
     if (wait_cycles >= 40) begin
       errors = errors + 1;
       $display("error: APB read of %03h: no pready", address);
+    end else if (apb_pslverr === 1'b0 && $isunknown(apb_prdata)) begin
+      errors = errors + 1;
+      $display("error: APB read of %03h returned %h", address, apb_prdata);
     end
     #0.1;
     apb_psel = 1'b0;
@@ -271,6 +274,10 @@ module xcheck_tb;
     apb_read(12'h004);
     apb_read(12'h00C);
     apb_read(12'h100);
+
+    // the error status and the event counters, whose inputs come from registers of the core
+    for (integer a = 12'h010; a <= 12'h02C; a = a + 4)
+      apb_read(a[11:0]);
     repeat (200) @(posedge clk);
 
     // a core reset in the middle of traffic
@@ -289,6 +296,8 @@ module xcheck_tb;
     join
     repeat (150) @(posedge clk);
     apb_read(12'h030);
+    for (integer a = 12'h010; a <= 12'h02C; a = a + 4)
+      apb_read(a[11:0]);
     repeat (100) @(posedge clk);
     if (responses != requests || requests == 0) begin
       errors = errors + 1;
