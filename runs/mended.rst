@@ -360,3 +360,38 @@ was made again on r3's build from a checkout of e167b6f (``--release -j 4``, its
 CI passed on e167b6f in about 15 minutes (6 passed). Release 1.0 is commit e167b6f with
 release build r3.
 
+
+Bench checks after release 1.0
+------------------------------
+
+Commit 0334128 adds two checks to the bench and changes no RTL and no flow input. The resets
+run (``+test=resets``) now asserts ``rst_n`` 0, 1, 2 and 3 edges after the edge that takes an
+unexpected AXI response, then reads the seven event counters, ERR_STATUS and SLOT_ERR, which
+must read zero after the reset. The four-state run (``make xcheck``) now reads ERR_STATUS and
+the event counters after the first reset and after its core reset in mid-traffic, and fails
+on read data with unknown bits.
+
+Both were run on the present RTL and on a copy whose tracker keeps ``unexpected_response``
+through reset (its reset assignment replaced by an empty statement). On the present RTL the
+resets run ends ``BENCH PASS`` and the four-state run ``XCHECK PASS``; on the copy they end::
+
+    error: 47567.970 ns: rst_n 1 edges after an unexpected response: counter 024 reads 1, expected 0
+    error: 47748.222 ns: rst_n 1 edges after an unexpected response: ERR_STATUS reads 00000010, expected 00000000
+    BENCH FAIL
+
+    error: APB read of 010 returned 000000X0
+    XCHECK FAIL
+
+``make bench`` at 0334128 passed 10 of 10 runs (resets 3.5 s). ``signoff run --only
+lock,design,bench,mutants,coverage`` at 0334128 (its own ``--out``) ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        14 of 14 items passed, 56 s
+    PASS  coverage     3 of 3 items passed, 80 s
+    PASS  mutants      2 of 2 items passed, 195 s
+
+with lines 100%, branches 99.7%, and 29 of 30 and 19 of 20 drawn mutants caught, the same two
+surviving. The whole sign-off run and the release bars were not run again at 0334128: the
+build folders of m1 and r3 are not on this machine, and a rebuild takes about 6 hours. Release
+1.0 (e167b6f with build r3) was signed off with the bench before these checks.

@@ -95,12 +95,21 @@ floorplan and scan check (15 core chains of 874 to 875 flip-flops, one APB chain
 utilization and SLVT share (`make final-checks`), the scan shift simulation through all 16
 chains of the final netlist (`make scan-shift`) and the four-state Icarus run (`make xcheck`),
 all passing. Coverage is 100% of lines and 99.7% of branches, and 29 of 30 and 19 of 20 drawn
-mutants are caught. Release 1.0: release build r3 repeated all of this from an empty build
+mutants are caught. Commit 0334128 added to the resets run a core reset 0 to 3 edges after an
+unexpected AXI response and to the four-state run reads of ERR_STATUS and the event counters
+that fail on unknown bits; both fail on a tracker that keeps `unexpected_response` through
+reset. At 0334128 the bench passed 10 of 10 runs and signoff's lock, design, bench, coverage
+and mutants checks passed with the figures above (runs/mended.rst, 'Bench checks after
+release 1.0'); the whole sign-off run was not made again with them. Release 1.0: release build r3 repeated all of this from an empty build
 folder at 39e7a32, with the same final database, and `signoff run --release` on its build
 passed. `signoff/pending` holds three rows under project keys, none of them a sign-off check:
 the rebuild time, the reroute's peak memory and the margins, each with its figure.
 
 Open, and weaknesses of the closed design:
+- the whole sign-off run (m1, r3) and release 1.0 were made with the bench before commit
+  0334128; the bench's new checks have passed in signoff's function checks only (lock, design,
+  bench, coverage, mutants), since neither build folder is on this machine and a rebuild takes
+  about 6 hours;
 - no `make signoff` of the present flow has run from an empty folder to its end as one
   process: release build r3 lost its first ECO at the machine's working time and ran it again
   when `make` resumed, and m1 was stopped and resumed at the first ECO and the last sizing ECO;
